@@ -1,0 +1,463 @@
+Boracay-HTF specification
+=========================
+
+Boracay-HTF is the displaced-track Hough track finder of a Level-1 track-trigger
+ASIC. Each chip serves one tracker sector in one of 18 time slices. Stubs enter
+on the west edge, one per cycle. A precompute unit turns each stub into a vote
+word and sends it to eight identical slice partitions (``htf_slice``), one per
+impact-parameter slice. Each partition fills a Hough array of curvature columns
+and phi0 rows, scans it once per event, and returns up to two candidates per
+row. The top (``htf_top``) merges the eight candidate streams, reads the event's
+stubs back once to attach one stub per layer to each track, and sends up to
+eight track records per event to the output-link block in the notch.
+
+The process is ASAP7. The core clock ``clk`` runs at 1.06 GHz (943 ps) and the
+APB clock ``pclk`` at 100 MHz, asynchronous to it. Ports, registers and resets
+are in the interface description. The physical plan is in the floorplan
+section below and in the bus plan.
+
+All numbers in this document are given for ``NUM_COLUMNS`` = 16, the value set
+in the package ``htf_pkg``. Where a figure depends on it, the formula is given.
+
+Events and framing
+------------------
+
+An event window is 450 ns (477 cycles) and carries up to 384 stubs, one per
+cycle. Every event is closed by an end-of-event word (bit 63 set) on the same
+input. An empty event is therefore one word. The source must keep the framing
+contract:
+
+- at most 384 stubs between two end-of-event words,
+- at least 477 cycles from one end-of-event word to the next,
+- after reset, or whenever it starts from idle, one end-of-event word before the
+  first stub of the first event.
+
+``htf_stub_in`` enforces the contract, so every later unit sees legal framing
+and all eight partitions get the same stream:
+
+- A stub after the 384th of an event is dropped and counted
+  (``DROPPED_STUBS``). The event's last record has ``stubs_dropped`` set.
+- An end-of-event word that arrives less than 477 cycles after the last one
+  passed on is absorbed and counted (``MERGED_EVENTS``). Its event continues,
+  and the next end-of-event word that is passed on closes both windows as one
+  event, whose last record has ``merged`` set and carries that word's tag.
+  The 384-stub limit then applies to the merged event.
+- After every core reset the input takes no word for ``OPEN_DELAY`` (192)
+  cycles, while the partitions clear their memories. It then discards every
+  word up to and including the first end-of-event word, and counts them
+  (``DISCARDED_WORDS``). The first event reported after a reset is therefore
+  always one whose every stub was seen. The 477-cycle spacing is counted from
+  that discarded end-of-event word.
+
+Every event passed on leaves at least one record.
+
+Stub word
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63
+     - end_of_event
+     - 0 for a stub
+   * - 62:60
+     - layer
+     - detector layer, 0 to 7
+   * - 59:54
+     - radius
+     - radius code ``r``, 0 to 63, the module radius ``R = 24 + 2r`` (cm)
+   * - 53:38
+     - phi
+     - unsigned, in units of 1/1024 of a phi0 row of the sector
+   * - 37:26
+     - z
+     - signed (two's complement)
+   * - 25
+     - two_strip
+     - 1 for a 2S module, which measures no z
+   * - 24:0
+     - reserved
+     - ignored
+
+End-of-event word: bit 63 is 1, bits 11:0 carry the event tag, and bits 62:12
+are ignored.
+
+Precompute and vote word
+------------------------
+
+``htf_precompute`` turns each stub into a 52-bit vote word in three stages,
+the last of which is the launch register. It uses two tables of the radius
+code:
+
+- ``slope(r) = 12 * R``
+- ``impact(r) = (51200 + R / 2) / R`` (integer division, ``R / 2`` rounded
+  down)
+
+with ``R = 24 + 2r``. Both are held as constant tables in the precompute. The
+z-bin is ``zbin = (z + 2048) >> 9``, 0 to 7.
+
+.. list-table:: Vote word of a stub
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 51
+     - end_of_event = 0
+   * - 50:35
+     - phi, copied from the stub
+   * - 34:21
+     - slope(r)
+   * - 20:7
+     - impact(r)
+   * - 6:4
+     - zbin
+   * - 3:1
+     - layer
+   * - 0
+     - two_strip
+
+An end-of-event word becomes a vote word that carries the event's scan
+settings, sampled from ``SCAN_CONFIG`` in the cycle in which the word passes
+the precompute's first stage, so every partition scans an event with the same
+settings. A write to ``SCAN_CONFIG`` takes effect as a whole: an event gets
+either the old or the new threshold and seed mask, never a mix.
+
+.. list-table:: Vote word of an end-of-event word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 51
+     - end_of_event = 1
+   * - 50:47
+     - threshold (layer count)
+   * - 46:39
+     - seed mask (one bit per layer)
+   * - 38:27
+     - event tag
+   * - 26
+     - merged: an early end-of-event word was absorbed into this event
+   * - 25
+     - stubs_dropped: stubs of this event were dropped
+   * - 24:0
+     - zero
+
+Hough transform in the slice
+----------------------------
+
+Partition ``s`` (``slice_id``, 0 to 7) has ``NUM_COLUMNS`` curvature columns
+``c`` and 64 phi0 rows. The signed column and slice offsets are odd numbers
+centred on zero:
+
+- ``cs = 2c - (NUM_COLUMNS - 1)``, from -15 to 15
+- ``ss = 2s - 7``, from -7 to 7
+
+For a stub with vote-word fields phi, slope and impact, the sum
+
+``a = phi + cs * slope + ss * impact``
+
+is formed exactly (at least 18 bits, signed). The stub votes in column ``c``
+when ``0 <= a < 65536``, at row ``a >> 10``. Otherwise the vote in that column
+is dropped.
+
+A vote sets one bit of the column memory word at that row: bit
+``8 * zbin + layer``. A stub with ``two_strip`` set has no z and sets its layer
+bit in all eight z-bins (bits ``8k + layer``, k = 0 to 7). A Hough cell is the
+8-bit layer mask of one (column, row, z-bin). Its count is the number of bits
+set, 0 to 8.
+
+Column memories
+~~~~~~~~~~~~~~~
+
+Each column is one 128 x 64 two-port memory (``fakeregfile_128x64``) behind
+``htf_column_ram``. Address bit 6 selects the bank and bits 5:0 the row. A
+vote is a masked write of ones. Bank selection:
+
+- After reset the fill bank is 0.
+- Each end-of-event vote word closes the fill bank. The closed bank is scanned
+  and the other bank becomes the fill bank.
+
+Clearing. Row ``r`` of the closed bank is cleared (a write of zeros with a
+full mask) in the first cycle after the scan has read it in which no vote is
+made, that is, the slice input register holds no stub. An end-of-event cycle
+counts as vote-free. The clear pointer therefore trails the scan's read
+pointer and never passes it. A vote and a clear never meet in one cycle: the
+vote takes the write port and the clear waits.
+
+Sizing of the clears. Between two end-of-event words there are at least 476
+cycles and at most 384 stubs, so at least 92 vote-free cycles, of which at most
+7 come before the scan starts. That leaves 85 for 64 clears wherever the stubs
+fall in the window, so every row of the closed bank is clear before the bank
+is filled again. The testbench asserts that no vote lands in a row that is not
+clear.
+
+After every core reset the slice writes zeros to all 128 addresses of every
+column, one address per cycle, before it accepts a vote (the clear sweep).
+Votes that arrive during the sweep are ignored, and the stub input stays
+closed until well after it (``OPEN_DELAY``).
+
+Scan
+~~~~
+
+The scan of a closed bank starts two cycles after its end-of-event word enters
+the slice input register and reads one row of every column per cycle, rows 0
+to 63 in order. A row of all columns holds ``8 * NUM_COLUMNS`` (128) Hough
+cells. The scan settings come from the end-of-event vote word.
+
+A cell (c, r, z) with count ``n`` and layer mask ``m`` is a candidate when all
+of these hold:
+
+- ``n >= threshold``,
+- ``(m & seed_mask) == seed_mask``: every seed layer is hit,
+- it is a local maximum over its 3 x 3 neighbourhood of columns c-1 to c+1 and
+  rows r-1 to r+1 in the same z-bin: ``n`` is greater than the count of every
+  neighbour that comes earlier (lower row, or same row and lower column) and
+  at least the count of every neighbour that comes later. A neighbour outside
+  the array counts as 0. A plateau therefore keeps only its earliest cell.
+
+Two candidates per row. Of the candidates of one row, the two with the highest
+count are kept, and among equal counts the lower column, then the lower z-bin.
+Slot 0 holds the better one. When a row has more than two candidates, both
+kept slots have ``truncated`` set.
+
+Candidate word
+~~~~~~~~~~~~~~
+
+``cand_data[19:0]`` is slot 0 and ``cand_data[39:20]`` slot 1.
+
+.. list-table:: Candidate slot (20 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19
+     - valid
+   * - 18
+     - truncated
+   * - 17:13
+     - column
+   * - 12:7
+     - row
+   * - 6:4
+     - zbin
+   * - 3:0
+     - count
+
+The slice presents row ``r`` of an event at its output register exactly
+``SCAN_DELAY + r`` cycles after that event's end-of-event word enters its input
+register, with ``SCAN_DELAY`` = 16. In every other cycle ``cand_data`` is zero.
+All eight partitions therefore deliver each row in the same cycle.
+
+Merge and track table
+---------------------
+
+The candidate streams reach the merge input register three cycles after the
+slice output registers, aligned by row. Each cycle then holds up to 16
+candidates (8 slices x 2 slots) of one row.
+
+Cross-slice suppression. A valid candidate of slice ``s`` is suppressed when a
+valid candidate of slice ``s - 1`` or ``s + 1`` in the same row, in the same
+z-bin and with a column that differs by at most one, has a higher count, or the
+same count and a lower slice number. Suppression is decided on the unsuppressed
+candidates of the row, so a suppressed candidate still suppresses others.
+
+Track table. Of all candidates of an event that survive suppression, the table
+keeps the eight with the highest count. Equal counts are ordered by row, then
+slice, then slot (lower first). When more than eight survive, the event's last
+record has ``overflow`` set and ``TABLE_OVERFLOWS`` counts the event. A row
+with ``truncated`` set in any slice sets ``truncated`` in the event's last
+record and adds one to ``TRUNCATED_ROWS`` for each slice that truncated.
+
+Readback
+--------
+
+Stub buffer. Every stub passed on is stored with its index in the event (0 to
+383), in the order received, in one of three pairs of 256 x 64 single-port
+memories (``fakeram_256x64``), event ``k`` in pair ``k mod 3``. Even indices go
+to the first memory of the pair and odd to the second, at address
+``index >> 1``.
+
+When the track table of an event is final, the readback engine reads the
+event's stubs once, two per cycle (indices 2j and 2j + 1), and tests each
+against every track of the table in its own lane. A stub matches a track of
+slice s, column c, row r and z-bin z when
+
+- ``0 <= a < 65536`` and ``a >> 10 == r``, with ``a`` formed from the stub's
+  vote word as in the slice, with ``cs`` from c and ``ss`` from s,
+- and the stub's zbin equals z, or the stub has ``two_strip`` set.
+
+For each track and layer, the matching stub with the lowest index is attached.
+A layer with no matching stub is left empty.
+
+Track records
+-------------
+
+Records leave on ``track_out_data`` with ``track_out_valid`` high, one per
+cycle, in table order. An event with tracks sends one record per track. An
+event with none sends one record with ``empty`` set and all track fields zero.
+The event's last record has ``last`` set and carries the event flags, which are
+zero in its other records.
+
+.. list-table:: Track record (128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 127
+     - last
+     - last record of the event
+   * - 126
+     - empty
+     - the event found no track
+   * - 125
+     - merged
+     - two windows were merged (last record only)
+   * - 124
+     - stubs_dropped
+     - stubs over 384 were dropped (last record only)
+   * - 123
+     - overflow
+     - more than eight tracks survived (last record only)
+   * - 122
+     - truncated
+     - a slice truncated a row of this event (last record only)
+   * - 121:110
+     - tag
+     - event tag from the end-of-event word
+   * - 109:107
+     - slice
+     -
+   * - 106:102
+     - column
+     -
+   * - 101:96
+     - row
+     -
+   * - 95:93
+     - zbin
+     -
+   * - 92:89
+     - count
+     - layer count of the Hough cell
+   * - 88:81
+     - layer_hit
+     - bit L set when a stub of layer L is attached
+   * - 80:9
+     - stub_index
+     - 9 bits per layer, layer L at bits ``9L + 17`` to ``9L + 9``; zero when
+       the layer is empty
+   * - 8:0
+     - stub_count
+     - stubs accepted for the event
+
+Latency and throughput
+----------------------
+
+The design takes one stub per cycle without stalls and sustains one event per
+477 cycles. The latency chain is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - stub input register, framing, precompute to launch register
+     - 5
+   * - launch register to slice input register (two vote stations)
+     - 3
+   * - slice input register to row 0 at the slice output register
+     - 16
+   * - 64 rows
+     - 63
+   * - slice output register to merge input register (two candidate stations)
+     - 3
+   * - suppression and track table, readback start
+     - at most 10
+   * - readback of 384 stubs at two per cycle, with its pipeline
+     - at most 200
+   * - records out
+     - at most 8
+
+The last record of an event leaves at most 320 cycles after its end-of-event
+word reaches the stub input, so within 800 cycles of its first stub in a legal
+477-cycle window. The requirement is three windows (1431 cycles). The stub
+buffer keeps three events, so event ``k + 3`` overwrites the pair of event
+``k`` at least 954 cycles after event ``k``'s end-of-event word, well after
+its readback.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` drives everything except the APB slave, which runs on ``pclk``. A
+transfer reaches the register file in ``clk`` through a four-phase request and
+acknowledge handshake, with two-flop synchronizers on the request and the
+acknowledge and the address and data held stable while the request is high.
+
+Each reset is synchronized in its own domain by ``htf_reset_sync`` and is
+synchronous inside it. The flip-flops are ASAP7 scan flops without a reset
+pin. The reset reaches the partitions as a data bit through the two vote
+stations, so all eight leave reset in the same cycle. ``htf_clock_gate`` holds
+its gate open while its domain's reset is asserted, so a synchronous reset
+reaches every flop behind it. Minimum reset lengths and what each reset does
+are given in the interface description.
+
+Full scan: every flop is a scan flop. No chain mixes ``clk`` and ``pclk``.
+Clock gates are ASAP7 ICG cells with ``SE`` driven by ``scan_en``. ``test_mode``
+bypasses the reset synchronizers.
+
+Floorplan
+---------
+
+The die is an L of 640 x 320 um. The northeast corner, 160 um wide by 107 um
+high, belongs to the output-link block.
+
+Partition size. A partition holds 16 column memories of 8.36 x 33.6 um
+(281 um2 each) and about 24,000 cells. At the ASAP7 average cell area of about
+0.33 um2 this is about 7,900 um2 of cells and 4,500 um2 of memory. At 52%
+utilization over the cell area plus the macros, the partition needs about
+24,000 um2, so 109 x 143 um holds it with the memory tiers below.
+
+Column memories are 8.36 um wide, so 16 side by side need 134 um, more than
+the partition's width. They stand in two tiers of eight along the north edge,
+even columns in one and odd in the other, back to back in pairs (MY and R0)
+around an 8 um pin channel. A pair is 2 x 8.36 + 8 = 24.7 um wide, and four
+pairs with three 3.5 um gaps fill 109 um. Each tier is 33.6 um high, so both
+tiers take about 71 um. The logic lies in the band of about 70 um between the
+tiers and the south edge, where every port is placed (the spine edge).
+
+Array of partitions. Four columns of two partitions, 109 um wide with 10 um
+channels, need 4 x 109 + 3 x 10 = 466 um, which leaves 7 um to each edge of the
+480 um west of the notch. Two rows of 143 um and a 24 um spine give 310 um of
+the 320 um height. North copies are R0 and south copies MX, so both rows face
+the spine with the same abstract.
+
+Hub. The region below the notch, 160 x 213 um, holds the six stub-buffer
+memories with the merge among them where the spine enters, the readback lanes
+north of them, the track output register against the notch's south edge and
+the APB logic against the south edge.
+
+Pins. ``stub_in_*`` are on the west edge at the spine, ``track_out_*`` on the
+notch's south edge, ``p*`` and ``scan_*`` on the south edge under the hub, and
+``clk`` and ``rst_n`` on the south edge at the central channel.
+
+Routing. Partitions route on M1 to M6 with their supply pins on M6. The top
+routes to M7, and M8 and M9 carry power. Over a partition the top has only M7,
+so top signals never cross a partition horizontally. The clock and reset run
+up the central channel on M7.
+
+Stations
+--------
+
+The vote word leaves the launch register at the spine's west end and passes
+two station registers (``htf_vote_station``): the first at the middle of the
+spine, the second as one bank for each column pair, at that pair's pins. The
+candidate buses return the same way (``htf_cand_station``): the first station
+at each pair's pins, the second at the middle of the spine for pairs 0 and 1
+and at the hub's entry for pairs 2 and 3. The vote word also runs on to the
+stub buffer through stations no more than 250 um apart. Station registers
+carry ``keep`` so that synthesis cannot merge the equal copies. The bus plan
+lists every station with its place, layer and hop length.
