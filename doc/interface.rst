@@ -261,9 +261,12 @@ Requests that meet
 APB timing
 ----------
 
-Every transfer has wait states: ``pready`` stays low until the acknowledge has
-come back from the core, about 2 ``pclk`` and 4 ``clk`` cycles. A transfer
-that the slave refuses completes in its first access cycle.
+Every transfer that reaches the core has wait states: ``pready`` stays low
+until the acknowledge has come back, about 2 ``pclk`` and 4 ``clk`` cycles.
+This includes transfers to unmapped addresses and writes to read-only
+registers, which the register file answers with an error. A transfer that the
+slave refuses because it sees the core in reset completes in its first access
+cycle.
 
 Resets
 ------
@@ -285,7 +288,8 @@ Resets
        has no effect, now or after the reset.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Resets the APB slave alone. ``pready`` is low while it lasts. A transfer
+     - Resets the APB slave alone. ``pready`` is low from the third ``pclk``
+       edge after ``presetn`` falls until the reset ends. A transfer
        cut by it may or may not take effect in the register file, which keeps
        its contents. After it ends the slave waits for the core's
        acknowledge to fall before it starts the next transfer.
@@ -299,8 +303,8 @@ end may still be refused. Such a transfer has no effect. The first transfer
 after that is served.
 
 While ``rst_n`` or the clear sweep holds the stub input closed, no word is
-taken. ``track_out_valid`` is low from the first cycle of a core reset until
-the first record after it.
+taken. ``track_out_valid`` is low from the fifth ``clk`` edge after ``rst_n``
+falls until the first record after the reset.
 
 Scan
 ----

@@ -43,7 +43,8 @@ and all eight partitions get the same stream:
   event, whose last record has ``merged`` set and carries that word's tag.
   The 384-stub limit then applies to the merged event.
 - After every core reset the input takes no word for ``OPEN_DELAY`` (192)
-  cycles, while the partitions clear their memories. It then discards every
+  cycles, counted from the first ``clk`` edge that samples ``rst_n`` high, while
+  the partitions clear their memories. It then discards every
   word up to and including the first end-of-event word, and counts them
   (``DISCARDED_WORDS``). The first event reported after a reset is therefore
   always one whose every stub was seen. The 477-cycle spacing is counted from
@@ -120,9 +121,8 @@ z-bin is ``zbin = (z + 2048) >> 9``, 0 to 7.
      - two_strip
 
 An end-of-event word becomes a vote word that carries the event's scan
-settings, sampled from ``SCAN_CONFIG`` in the cycle in which the word passes
-the precompute's first stage, so every partition scans an event with the same
-settings. A write to ``SCAN_CONFIG`` takes effect as a whole: an event gets
+settings, sampled from ``SCAN_CONFIG`` as the word passes the precompute, so
+every partition scans an event with the same settings. A write to ``SCAN_CONFIG`` takes effect as a whole: an event gets
 either the old or the new threshold and seed mask, never a mix.
 
 .. list-table:: Vote word of an end-of-event word
@@ -433,7 +433,8 @@ Array of partitions. Four columns of two partitions, 109 um wide with 10 um
 channels, need 4 x 109 + 3 x 10 = 466 um, which leaves 7 um to each edge of the
 480 um west of the notch. Two rows of 143 um and a 24 um spine give 310 um of
 the 320 um height. North copies are R0 and south copies MX, so both rows face
-the spine with the same abstract.
+the spine with the same abstract. Column pair p (0 at the west) holds slice 2p
+in the north row and slice 2p + 1 in the south row.
 
 Hub. The region below the notch, 160 x 213 um, holds the six stub-buffer
 memories with the merge among them where the spine enters, the readback lanes
