@@ -35,7 +35,7 @@ covers the fix. A second reading of the plan added the rows marked R2.
        leaves 26 clear slots, so rows 26 to 63 are still set when the bank is
        filled again.
      - high
-     - The scan starts two cycles after the end-of-event word. Row r is
+     - The scan starts within eight cycles of the end-of-event word. Row r is
        cleared in the first vote-free cycle after the scan has read it, so the
        clear pointer trails the read pointer. At least 85 vote-free cycles
        follow the scan's start, for 64 clears.

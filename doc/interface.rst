@@ -279,7 +279,9 @@ Resets
      - what it does
    * - ``rst_n``
      - 48 ``clk`` cycles, which is more than four ``pclk`` periods
-     - Resets every ``clk`` flop: register file to its reset values, counters
+     - Resets the control state of every ``clk`` unit, and the data
+       pipelines flush while it lasts because every clock gate is open:
+       register file to its reset values, counters
        to zero, the stub input closed, the partitions' fill bank to 0 and
        their clear sweep started, the stub buffer and readback idle, and
        ``track_out_valid`` low. A record in progress is lost. The APB slave

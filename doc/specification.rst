@@ -196,15 +196,16 @@ clear.
 
 After every core reset the slice writes zeros to all 128 addresses of every
 column, one address per cycle, before it accepts a vote (the clear sweep).
-Votes that arrive during the sweep are ignored, and the stub input stays
+Every word that arrives during the sweep is ignored, and the stub input stays
 closed until well after it (``OPEN_DELAY``).
 
 Scan
 ~~~~
 
-The scan of a closed bank starts two cycles after its end-of-event word enters
-the slice input register and reads one row of every column per cycle, rows 0
-to 63 in order. A row of all columns holds ``8 * NUM_COLUMNS`` (128) Hough
+The scan of a closed bank reads row 0 in the cycle after the event's last vote
+has been written, within eight cycles of its end-of-event word entering the
+slice input register, and then one row of every column per cycle, rows 0 to 63
+in order. A row of all columns holds ``8 * NUM_COLUMNS`` (128) Hough
 cells. The scan settings come from the end-of-event vote word.
 
 A cell (c, r, z) with count ``n`` and layer mask ``m`` is a candidate when all
