@@ -159,7 +159,9 @@ For a stub with vote-word fields phi, slope and impact, the sum
 
 ``a = phi + cs * slope + ss * impact``
 
-is formed exactly (at least 18 bits, signed). The stub votes in column ``c``
+is formed exactly. The tables keep slope at most 1800 and impact at most 2133,
+so ``a`` lies between -49131 and 114666 and fits in 18 signed bits, in the
+slices and in the readback alike. The stub votes in column ``c``
 when ``0 <= a < 65536``, at row ``a >> 10``. Otherwise the vote in that column
 is dropped.
 
