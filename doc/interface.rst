@@ -278,7 +278,7 @@ Resets
      - minimum length
      - what it does
    * - ``rst_n``
-     - 48 ``clk`` cycles, which is more than four ``pclk`` periods
+     - 48 ``clk`` cycles and at least four ``pclk`` periods
      - Resets the control state of every ``clk`` unit, and the data
        pipelines flush while it lasts because every clock gate is open:
        register file to its reset values, counters
@@ -300,9 +300,9 @@ Resets
      - as each alone
 
 The core reset is seen in the ``pclk`` domain through a synchronizer, so a
-transfer that starts within about four ``pclk`` cycles of the core reset's
-end may still be refused. Such a transfer has no effect. The first transfer
-after that is served.
+transfer that starts within eight ``pclk`` cycles of ``rst_n`` rising may
+still be refused. Such a transfer has no effect. A transfer that starts later
+is served.
 
 While ``rst_n`` or the clear sweep holds the stub input closed, no word is
 taken. ``track_out_valid`` is low from the fifth ``clk`` edge after ``rst_n``

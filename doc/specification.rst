@@ -299,10 +299,11 @@ Track records
 -------------
 
 Records leave on ``track_out_data`` with ``track_out_valid`` high, one per
-cycle, in table order. An event with tracks sends one record per track. An
+cycle, in table order: count descending, then row, slice and slot ascending. An event with tracks sends one record per track. An
 event with none sends one record with ``empty`` set and all track fields zero.
-The event's last record has ``last`` set and carries the event flags, which are
-zero in its other records.
+The event's last record has ``last`` set and carries the event flags (bits 125
+to 122), which are zero in its other records. The tag and the stub count are in
+every record, the empty one included.
 
 .. list-table:: Track record (128 bits)
    :header-rows: 1
@@ -385,8 +386,8 @@ The design takes one stub per cycle without stalls and sustains one event per
    * - records out
      - at most 8
 
-The last record of an event leaves at most 320 cycles after its end-of-event
-word reaches the stub input, so within 800 cycles of its first stub in a legal
+The last record of an event leaves at most 320 cycles after the cycle in which
+its end-of-event word is on the stub input pins, so within 800 cycles of its first stub in a legal
 477-cycle window. The requirement is three windows (1431 cycles). The stub
 buffer keeps three events, so event ``k + 3`` overwrites the pair of event
 ``k`` at least 954 cycles after event ``k``'s end-of-event word, well after
