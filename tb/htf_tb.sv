@@ -1,0 +1,1455 @@
+module htf_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import htf_model::*;
+
+  // REGISTER MAP
+  localparam int ADDRESS_ID = 'h000;
+  localparam int ADDRESS_SCAN_CONFIG = 'h004;
+  localparam int ADDRESS_STATUS = 'h008;
+  localparam int ADDRESS_EVENT_COUNT = 'h010;
+  localparam int ADDRESS_DROPPED_STUBS = 'h014;
+  localparam int ADDRESS_MERGED_EVENTS = 'h018;
+  localparam int ADDRESS_TRUNCATED_ROWS = 'h01c;
+  localparam int ADDRESS_TABLE_OVERFLOWS = 'h020;
+  localparam int ADDRESS_DISCARDED_WORDS = 'h024;
+  localparam int ADDRESS_TRACK_COUNT = 'h028;
+  localparam int ID_VALUE = 'h48544601;
+  localparam int SCAN_CONFIG_MASK = 'hff0f;
+
+  // BENCH LIMITS
+  localparam int CORE_RESET_MINIMUM = 48;
+  localparam int APB_RESET_MINIMUM = 4;
+  localparam int RESET_GRACE = 4;            // clk cycles for the reset synchronizer to act
+  localparam int APB_GRACE = 4;              // pclk cycles for the same in the APB domain
+  localparam int APB_TIMEOUT = 200;          // pclk cycles
+  localparam int SETTLE_PCLK = 8;            // pclk cycles after a core reset before a transfer must be served
+  localparam int DRAIN_LIMIT = 2500;         // clk cycles for the last records of a test
+  localparam int PRINT_LIMIT = 12;
+
+  // Placement of stubs in a window
+  localparam int PLACE_RANDOM = 0;
+  localparam int PLACE_END = 1;
+
+  // SCAN_CONFIG write outcomes
+  localparam int WRITE_PENDING = 0;
+  localparam int WRITE_DONE = 1;
+  localparam int WRITE_REFUSED = 2;
+  localparam int WRITE_MAYBE = 3;
+
+  typedef enum int {APB_OK, APB_ERROR, APB_CUT} apb_status_t;
+
+  typedef struct {
+    int slice;
+    int column;
+    int zbin;
+    int layers;
+    int row_step;                            // rows below the group's first row
+  } track_spec_t;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         stub_in_valid = 1'b0;
+  logic [63:0]  stub_in_data = '0;
+  logic         track_out_valid;
+  logic [127:0] track_out_data;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic [11:0]  paddr = '0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [31:0]  pwdata = '0;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  htf_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .stub_in_valid   (stub_in_valid),
+    .stub_in_data    (stub_in_data),
+    .track_out_valid (track_out_valid),
+    .track_out_data  (track_out_data),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .paddr           (paddr),
+    .psel            (psel),
+    .penable         (penable),
+    .pwrite          (pwrite),
+    .pwdata          (pwdata),
+    .prdata          (prdata),
+    .pready          (pready),
+    .pslverr         (pslverr),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // BENCH STATE
+  real   period_ns = 0.943;
+  string test_name = "workload";
+  int    seed = 1;
+  int    cycle = 0;
+  int    watchdog_cycles = 20000;
+  int    errors = 0;
+  bit    started = 1'b0;
+
+  bit    core_in_reset = 1'b1;
+  bit    core_seen_reset = 1'b0;
+  int    reset_assert_cycle = 0;
+  int    reset_release_cycle = 0;
+  bit    judge_track = 1'b0;
+  bit    judge_apb = 1'b0;
+  int    apb_reset_cycles = 0;
+  bit    apb_abort = 1'b0;
+
+  logic [64:0] schedule [$];                 // bit 64 is valid
+  int    next_tag = 0;
+
+  framing_model framing = new();
+
+  class expected_event;
+    event_data   data;
+    bit          computed;
+    int          configs [$];
+    event_result results [$];
+    bit          alive [$];
+    int          position;
+    bit          broken;
+  endclass
+
+  expected_event expected [$];
+  event_result   completed_results [$];
+
+  // expected counters beyond the framing ones
+  int    expected_truncated_rows = 0;
+  int    expected_overflows = 0;
+  int    expected_tracks = 0;
+  bit    truncated_rows_unsure = 1'b0;
+
+  // checks done
+  int    events_checked = 0;
+  int    records_checked = 0;
+  int    racing_events = 0;
+  int    registers_checked = 0;
+  int    first_record_cycles [$];
+  int    longest_latency = 0;
+  int    longest_end_latency = 0;
+
+  typedef struct {
+    int value;
+    int start;
+    int finish;
+    int status;
+  } config_write_t;
+
+  config_write_t config_writes [$];
+  int    config_epoch = 0;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= PRINT_LIMIT) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == PRINT_LIMIT + 1) $display("ERROR further errors not printed");
+  endfunction
+
+  task automatic finish_test();
+    $display("checked: %0d events, %0d records, %0d with racing settings, %0d register reads in %0d cycles",
+             events_checked, records_checked, racing_events, registers_checked, cycle);
+    $display("longest end-of-event to last record: %0d cycles", longest_end_latency);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    realtime high;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // SCAN_CONFIG HISTORY
+  // Values an event may have been given, for an end-of-event word between two cycles
+  function automatic void possible_configs(int from_cycle, int to_cycle, ref int values [$]);
+    int finish;
+    int unique_values [$];
+    values.delete();
+    values.push_back(SCAN_CONFIG_RESET);
+    foreach (config_writes[index]) begin
+      if (config_writes[index].start > to_cycle) break;
+      if (config_writes[index].status == WRITE_REFUSED) continue;
+      finish = config_writes[index].status == WRITE_PENDING ? 32'h7fffffff : config_writes[index].finish;
+      if (finish < from_cycle && config_writes[index].status == WRITE_DONE) values.delete();
+      values.push_back(config_writes[index].value);
+    end
+    foreach (values[index]) begin
+      bit seen;
+      seen = 0;
+      foreach (unique_values[other]) if (unique_values[other] == values[index]) seen = 1;
+      if (!seen) unique_values.push_back(values[index]);
+    end
+    values = unique_values;
+  endfunction
+
+  // RESET AND INPUT MONITOR
+  always @(posedge clk) begin
+    event_data closed;
+    take_t taken;
+    cycle = cycle + 1;
+
+    if (!rst_n && !core_in_reset || !rst_n && !core_seen_reset) begin
+      core_in_reset = 1'b1;
+      core_seen_reset = 1'b1;
+      reset_assert_cycle = cycle;
+      framing.core_reset();
+      expected.delete();
+      config_writes.delete();
+      config_epoch++;
+      expected_truncated_rows = 0;
+      expected_overflows = 0;
+      expected_tracks = 0;
+      truncated_rows_unsure = 0;
+    end else if (rst_n && core_in_reset && core_seen_reset) begin
+      core_in_reset = 1'b0;
+      reset_release_cycle = cycle;
+      framing.core_release(cycle);
+    end
+
+    if (core_seen_reset && cycle == reset_assert_cycle + RESET_GRACE) judge_track = 1'b1;
+
+    if (stub_in_valid) begin
+      taken = framing.take(cycle, stub_in_data, closed);
+      if (taken == OPENING) fail("bench fault: a word was driven while the stub input opens");
+      if (taken == CLOSED) begin
+        expected_event entry;
+        entry = new();
+        entry.data = closed;
+        entry.computed = 0;
+        entry.position = 0;
+        entry.broken = 0;
+        expected.push_back(entry);
+      end
+    end
+
+    check_output();
+  end
+
+  // TRACK OUTPUT CHECK
+  function automatic void compute_expected(expected_event entry);
+    int values [$];
+    possible_configs(entry.data.end_cycle - 1, entry.data.end_cycle + 8, values);
+    entry.configs = values;
+    foreach (values[index]) begin
+      event_result result;
+      result = evaluate(entry.data, settings_of(values[index]));
+      if (result.faults != 0) fail($sformatf("model fault in event tag %03x", entry.data.tag));
+      entry.results.push_back(result);
+      entry.alive.push_back(1'b1);
+    end
+    if (values.size() > 1) racing_events++;
+    entry.computed = 1;
+  endfunction
+
+  function automatic void complete_event(expected_event entry, int chosen);
+    event_result result;
+    int latency;
+    result = entry.results[chosen];
+    expected_truncated_rows += result.truncated_rows;
+    expected_overflows += result.overflow;
+    expected_tracks += result.tracks;
+    foreach (entry.results[index])
+      if (entry.alive[index] && entry.results[index].truncated_rows != result.truncated_rows)
+        truncated_rows_unsure = 1;
+    completed_results.push_back(result);
+    events_checked++;
+
+    latency = cycle - entry.data.end_cycle;
+    if (latency > longest_end_latency) longest_end_latency = latency;
+    if (latency > RECORD_LATENCY)
+      fail($sformatf("event tag %03x: last record %0d cycles after its end-of-event word, limit %0d",
+                     entry.data.tag, latency, RECORD_LATENCY));
+    latency = cycle - entry.data.first_cycle;
+    if (latency > longest_latency) longest_latency = latency;
+  endfunction
+
+  function automatic void check_record(record_t record);
+    expected_event entry;
+    int chosen;
+    bit any_alive;
+
+    if (expected.size() == 0) begin
+      fail($sformatf("record with no event expected: %s", record_text(record)));
+      return;
+    end
+    entry = expected[0];
+    if (!entry.computed) compute_expected(entry);
+    if (entry.position == 0) first_record_cycles.push_back(cycle);
+
+    if (!entry.broken) begin
+      any_alive = 0;
+      foreach (entry.results[index]) begin
+        if (!entry.alive[index]) continue;
+        if (entry.position >= entry.results[index].records.size() ||
+            entry.results[index].records[entry.position] != record) begin
+          entry.alive[index] = 0;
+        end else begin
+          any_alive = 1;
+        end
+      end
+      if (!any_alive) begin
+        string text;
+        entry.broken = 1;
+        text = $sformatf("event tag %03x record %0d differs\n  got      %s", entry.data.tag, entry.position,
+                         record_text(record));
+        foreach (entry.results[index]) begin
+          if (entry.position < entry.results[index].records.size())
+            text = {text, $sformatf("\n  expected %s (SCAN_CONFIG %04x)",
+                                    record_text(entry.results[index].records[entry.position]),
+                                    entry.configs[index])};
+          else
+            text = {text, $sformatf("\n  expected no further record (SCAN_CONFIG %04x)", entry.configs[index])};
+        end
+        fail(text);
+      end
+    end
+    entry.position++;
+    records_checked++;
+
+    if (record.last) begin
+      chosen = 0;
+      foreach (entry.alive[index]) begin
+        if (entry.alive[index]) begin
+          chosen = index;
+          break;
+        end
+      end
+      complete_event(entry, chosen);
+      void'(expected.pop_front());
+    end
+  endfunction
+
+  function automatic void check_output();
+    bit in_grace;
+    if (!judge_track) return;
+    in_grace = !rst_n && cycle < reset_assert_cycle + RESET_GRACE;
+    if (!track_out_valid) begin
+      if (track_out_data != '0 && !in_grace) fail($sformatf("track_out_data %032x while not valid", track_out_data));
+      return;
+    end
+    if (in_grace) return;
+    if (!rst_n) begin
+      fail("track_out_valid high during the core reset");
+      return;
+    end
+    check_record(track_out_data);
+  endfunction
+
+  // STUB SOURCE
+  function automatic bit opening_window(int at_cycle);
+    if (core_in_reset || !core_seen_reset) return 0;
+    return at_cycle >= reset_release_cycle + OPEN_EARLY && at_cycle < reset_release_cycle + OPEN_LATE;
+  endfunction
+
+  always @(negedge clk) begin
+    logic [64:0] entry;
+    if (schedule.size() == 0 || opening_window(cycle + 1)) begin
+      stub_in_valid = 1'b0;
+      stub_in_data = {$urandom, $urandom};
+    end else begin
+      entry = schedule.pop_front();
+      stub_in_valid = entry[64];
+      stub_in_data = entry[63:0];
+    end
+  end
+
+  function automatic void push_idle(int cycles);
+    repeat (cycles) schedule.push_back({1'b0, $urandom, $urandom});
+  endfunction
+
+  function automatic void push_word(logic [63:0] word);
+    schedule.push_back({1'b1, word});
+  endfunction
+
+  function automatic int take_tag();
+    int tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) & 'hfff;
+    return tag;
+  endfunction
+
+  function automatic logic [63:0] random_end_word(int tag);
+    return end_word(tag, 51'({$urandom, $urandom}));
+  endfunction
+
+  // One window: spacing cycles after the last scheduled word, ending in the
+  // end-of-event word. Returns the cycle in which that word is driven.
+  function automatic int push_event(logic [63:0] stubs [$], int spacing, int placement, int tag);
+    int slots;
+    int remaining;
+    int next_stub;
+    bit used;
+    slots = spacing - 1;
+    remaining = stubs.size();
+    next_stub = 0;
+    if (remaining > slots) fail("bench fault: more stubs than cycles in a window");
+    for (int slot = 0; slot < slots; slot++) begin
+      if (placement == PLACE_END) used = slots - slot <= remaining;
+      else used = $urandom_range(slots - slot - 1, 0) < remaining;
+      if (used && remaining > 0) begin
+        push_word(stubs[next_stub]);
+        next_stub++;
+        remaining--;
+      end else begin
+        push_idle(1);
+      end
+    end
+    push_word(random_end_word(tag));
+    return cycle + schedule.size();
+  endfunction
+
+  // STIMULUS
+  function automatic logic [24:0] random_reserved();
+    return 25'($urandom);
+  endfunction
+
+  function automatic logic [63:0] noise_stub();
+    int layer;
+    bit two_strip;
+    layer = $urandom_range(7, 0);
+    two_strip = layer >= 4 && $urandom_range(1, 0) == 1;
+    return stub_word(layer, 8 * layer + $urandom_range(7, 0), $urandom_range(65535, 0),
+                     $urandom_range(4095, 0) - 2048, two_strip, random_reserved());
+  endfunction
+
+  // A track of one stub per layer of layers that meets in the Hough cell
+  // (slice, column, row, zbin): the phi of each stub is solved so that its sum
+  // lands in the row. Returns the row, or -1 when no row in range fits.
+  function automatic int make_track(int slice, int column, int zbin, int layers, int two_strip_layers,
+                                    int row_low, int row_high, ref logic [63:0] stubs [$]);
+    int radius_code [LAYERS];
+    int term [LAYERS];
+    int offset [LAYERS];
+    int rows [$];
+    int row;
+    int sum;
+    bit fits;
+    int base;
+    int z;
+    vote_t vote;
+
+    base = $urandom_range(900, 100);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      radius_code[layer] = 8 * layer + $urandom_range(7, 0);
+      vote = '{phi: 0, slope: slope_of(radius_code[layer]), impact: impact_of(radius_code[layer]),
+               zbin: 0, layer: layer, two_strip: 0};
+      term[layer] = hough_sum(vote, slice, column);
+      offset[layer] = base + $urandom_range(48, 0) - 24;
+    end
+
+    for (int candidate_row = row_low; candidate_row <= row_high; candidate_row++) begin
+      fits = 1;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        if (((layers >> layer) & 1) == 0) continue;
+        sum = candidate_row * 1024 + offset[layer] - term[layer];
+        if (sum < 0 || sum > 65535) fits = 0;
+      end
+      if (fits) rows.push_back(candidate_row);
+    end
+    if (rows.size() == 0) return -1;
+    row = rows[$urandom_range(rows.size() - 1, 0)];
+
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (((layers >> layer) & 1) == 0) continue;
+      if ((two_strip_layers >> layer) & 1) z = $urandom_range(4095, 0) - 2048;
+      else z = zbin * 512 - 2048 + $urandom_range(511, 0);
+      stubs.push_back(stub_word(layer, radius_code[layer], row * 1024 + offset[layer] - term[layer], z,
+                                (two_strip_layers >> layer) & 1, random_reserved()));
+    end
+    return row;
+  endfunction
+
+  function automatic int random_layers();
+    int layers;
+    layers = 'hff;
+    repeat ($urandom_range(2, 0)) layers &= ~(1 << $urandom_range(7, 2));
+    return layers;
+  endfunction
+
+  function automatic int random_two_strip();
+    return $urandom_range(7, 0) << 5;
+  endfunction
+
+  function automatic void add_random_track(ref logic [63:0] stubs [$]);
+    int row;
+    row = -1;
+    while (row < 0)
+      row = make_track($urandom_range(7, 0), $urandom_range(COLUMNS - 1, 0), $urandom_range(7, 0),
+                       random_layers(), random_two_strip(), 0, ROWS - 1, stubs);
+  endfunction
+
+  function automatic void shuffle(ref logic [63:0] stubs [$]);
+    logic [63:0] swap;
+    int other;
+    for (int index = stubs.size() - 1; index > 0; index--) begin
+      other = $urandom_range(index, 0);
+      swap = stubs[index];
+      stubs[index] = stubs[other];
+      stubs[other] = swap;
+    end
+  endfunction
+
+  function automatic void fill_noise(int total, ref logic [63:0] stubs [$]);
+    while (stubs.size() < total) stubs.push_back(noise_stub());
+    shuffle(stubs);
+  endfunction
+
+  // Tracks and noise up to total stubs
+  function automatic void build_event(int total, int tracks, ref logic [63:0] stubs [$]);
+    stubs.delete();
+    repeat (tracks) add_random_track(stubs);
+    while (stubs.size() > total) void'(stubs.pop_back());
+    fill_noise(total, stubs);
+  endfunction
+
+  // RESETS
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    apb_abort = 1'b1;
+    psel = 1'b0;
+    penable = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+    apb_abort = 1'b0;
+  endtask
+
+  task automatic power_up(int core_cycles, int apb_cycles);
+    fork
+      core_reset(core_cycles);
+      apb_reset(apb_cycles);
+    join
+  endtask
+
+  // Source idle until the input has opened, then the end-of-event word that it discards
+  task automatic open_input();
+    while (schedule.size() != 0 || core_in_reset || cycle < reset_release_cycle + OPEN_LATE) @(posedge clk);
+    if (framing.discarding) push_word(random_end_word(take_tag()));
+  endtask
+
+  task automatic drain();
+    int waited;
+    while (schedule.size() != 0) @(posedge clk);
+    repeat (4) @(posedge clk);
+    waited = 0;
+    while (expected.size() != 0 && waited < DRAIN_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expected.size() != 0) fail($sformatf("%0d events passed on but never reported", expected.size()));
+    repeat (20) @(posedge clk);
+  endtask
+
+  // APB
+  always @(posedge pclk) begin
+    if (!presetn) apb_reset_cycles++;
+    else apb_reset_cycles = 0;
+    if (apb_reset_cycles == APB_GRACE) judge_apb = 1'b1;
+    if (judge_apb) begin
+      if (!presetn && apb_reset_cycles >= APB_GRACE && pready) fail("pready high during the APB reset");
+      if (presetn && !(psel && penable && pready && !pwrite) && prdata != '0)
+        fail($sformatf("prdata %08x outside a read's completing cycle", prdata));
+    end
+  end
+
+  // Called at a pclk falling edge, returns at one
+  task automatic apb_access(bit write, int address, int data, output int read_data,
+                            output apb_status_t status, output int cycles);
+    int waits;
+    read_data = 0;
+    status = APB_CUT;
+    cycles = 0;
+    if (apb_abort) return;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address[11:0];
+    pwdata = write ? data : $urandom;
+    @(posedge pclk);
+    cycles++;
+    @(negedge pclk);
+    if (apb_abort) return;
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      cycles++;
+      if (!presetn) break;
+      if (pready) begin
+        read_data = prdata;
+        status = pslverr ? APB_ERROR : APB_OK;
+        break;
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB transfer to %03x never completed", address));
+        status = APB_ERROR;
+        break;
+      end
+    end
+    @(negedge pclk);
+    if (!apb_abort) begin
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+  endtask
+
+  task automatic apb_read(int address, output int data, output apb_status_t status);
+    int cycles;
+    apb_access(0, address, 0, data, status, cycles);
+  endtask
+
+  task automatic apb_write(int address, int data, output apb_status_t status);
+    int unused;
+    int cycles;
+    apb_access(1, address, data, unused, status, cycles);
+  endtask
+
+  // A write of SCAN_CONFIG, kept in the history of settings
+  task automatic config_write(int data, output apb_status_t status);
+    int index;
+    int epoch;
+    config_write_t entry;
+    entry = '{value: data & SCAN_CONFIG_MASK, start: cycle, finish: 0, status: WRITE_PENDING};
+    config_writes.push_back(entry);
+    index = config_writes.size() - 1;
+    epoch = config_epoch;
+    apb_write(ADDRESS_SCAN_CONFIG, data, status);
+    if (epoch != config_epoch) return;
+    config_writes[index].finish = cycle;
+    if (status == APB_OK) config_writes[index].status = WRITE_DONE;
+    else if (status == APB_ERROR) config_writes[index].status = WRITE_REFUSED;
+    else config_writes[index].status = WRITE_MAYBE;
+  endtask
+
+  function automatic string outcome(apb_status_t status);
+    case (status)
+      APB_OK: return "served";
+      APB_ERROR: return "refused";
+      default: return "cut";
+    endcase
+  endfunction
+
+  function automatic string access_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  task automatic expect_register(int address, int expected_value, string name);
+    int data;
+    apb_status_t status;
+    apb_read(address, data, status);
+    registers_checked++;
+    if (status != APB_OK) fail($sformatf("read of %s refused", name));
+    else if (data != expected_value) fail($sformatf("%s reads %08x, expected %08x", name, data, expected_value));
+  endtask
+
+  task automatic expect_refused(bit write, int address);
+    int data;
+    int cycles;
+    apb_status_t status;
+    apb_access(write, address, $urandom, data, status, cycles);
+    registers_checked++;
+    if (status != APB_ERROR) fail($sformatf("%s of %03x not refused", access_name(write), address));
+    if (!write && data != 0) fail($sformatf("refused read of %03x returns %08x", address, data));
+  endtask
+
+  // SCAN_CONFIG must hold one of the values the history allows
+  task automatic expect_config();
+    int data;
+    int start;
+    int values [$];
+    bit found;
+    apb_status_t status;
+    start = cycle;
+    apb_read(ADDRESS_SCAN_CONFIG, data, status);
+    registers_checked++;
+    if (status != APB_OK) begin
+      fail("read of SCAN_CONFIG refused");
+      return;
+    end
+    possible_configs(start, cycle, values);
+    found = 0;
+    foreach (values[index]) if (values[index] == data) found = 1;
+    if (!found) fail($sformatf("SCAN_CONFIG reads %08x, not a value written", data));
+  endtask
+
+  task automatic check_counters();
+    expect_register(ADDRESS_EVENT_COUNT, framing.events & 'hffff, "EVENT_COUNT");
+    expect_register(ADDRESS_DROPPED_STUBS, framing.dropped & 'hffff, "DROPPED_STUBS");
+    expect_register(ADDRESS_MERGED_EVENTS, framing.merged & 'hffff, "MERGED_EVENTS");
+    if (!truncated_rows_unsure)
+      expect_register(ADDRESS_TRUNCATED_ROWS, expected_truncated_rows & 'hffff, "TRUNCATED_ROWS");
+    expect_register(ADDRESS_TABLE_OVERFLOWS, expected_overflows & 'hffff, "TABLE_OVERFLOWS");
+    expect_register(ADDRESS_DISCARDED_WORDS, framing.discarded & 'hffff, "DISCARDED_WORDS");
+    expect_register(ADDRESS_TRACK_COUNT, expected_tracks & 'hffff, "TRACK_COUNT");
+    $display("counters: events %0d dropped %0d merged %0d truncated rows %0d overflows %0d discarded %0d tracks %0d",
+             framing.events, framing.dropped, framing.merged, expected_truncated_rows, expected_overflows,
+             framing.discarded, expected_tracks);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(negedge pclk);
+  endtask
+
+  // Length of a write transfer in pclk cycles, setup phase included
+  task automatic measure_transfer(output int cycles);
+    int unused;
+    apb_status_t status;
+    apb_access(1, ADDRESS_SCAN_CONFIG, SCAN_CONFIG_RESET, unused, status, cycles);
+    if (status != APB_OK) fail("SCAN_CONFIG write refused");
+    $display("a SCAN_CONFIG write takes %0d pclk cycles", cycles);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    localparam int EVENTS = 6;
+    logic [63:0] stubs [$];
+    int span;
+    power_up(64, 8);
+    open_input();
+    for (int index = 0; index < EVENTS; index++) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    drain();
+    check_counters();
+    if (events_checked != EVENTS || first_record_cycles.size() != EVENTS) begin
+      fail($sformatf("%0d of %0d events reported", events_checked, EVENTS));
+    end else begin
+      span = first_record_cycles[EVENTS - 1] - first_record_cycles[0];
+      $display("FIGURE event_cycles %0d", (span + (EVENTS - 1) / 2) / (EVENTS - 1));
+      $display("FIGURE latency_cycles %0d", longest_latency);
+    end
+    $display("workload: %0d back-to-back events of %0d stubs", EVENTS, STUB_LIMIT);
+  endtask
+
+  // Random traffic with random settings written while it runs
+  task automatic test_random();
+    logic [63:0] stubs [$];
+    int end_cycles [$];
+    int spacing;
+    int count;
+    bit traffic_done;
+    power_up(64, 8);
+    open_input();
+    traffic_done = 0;
+    fork
+      begin
+        for (int index = 0; index < 7; index++) begin
+          count = $urandom_range(9, 0) == 0 ? $urandom_range(420, 385) : $urandom_range(STUB_LIMIT, 0);
+          spacing = $urandom_range(5, 0) == 0 ? $urandom_range(476, 1) : WINDOW + $urandom_range(60, 0);
+          if (spacing <= count) spacing = count + 1;
+          if ($urandom_range(3, 0) == 0) begin
+            build_rules_event($urandom_range(count, 0) % 200, stubs);
+            if (spacing <= stubs.size()) spacing = stubs.size() + 1;
+          end else begin
+            build_event(count, $urandom_range(10, 0), stubs);
+          end
+          end_cycles.push_back(push_event(stubs, spacing, PLACE_RANDOM, take_tag()));
+        end
+        drain();
+        traffic_done = 1;
+      end
+      begin
+        int data;
+        apb_status_t status;
+        pclk_cycles(4);
+        while (!traffic_done) begin
+          // start some writes just before an end-of-event word
+          if (end_cycles.size() != 0 && $urandom_range(1, 0) == 1) begin
+            int target;
+            target = end_cycles.pop_front() - $urandom_range(70, 0);
+            while (cycle < target && !traffic_done) @(negedge pclk);
+          end else begin
+            pclk_cycles($urandom_range(40, 5));
+          end
+          if (traffic_done) break;
+          data = ($urandom & 'hffff00f0) | $urandom_range(8, 4);
+          if ($urandom_range(3, 0) != 0) data |= (($urandom & $urandom) & 'hff) << 8;
+          config_write(data, status);
+          if (status != APB_OK) fail("SCAN_CONFIG write refused");
+          if ($urandom_range(2, 0) == 0) expect_config();
+          if ($urandom_range(3, 0) == 0) expect_register(ADDRESS_ID, ID_VALUE, "ID");
+        end
+      end
+    join
+    check_counters();
+    $display("random: seed %0d, %0d SCAN_CONFIG writes", seed, config_writes.size());
+  endtask
+
+  // Idle cycles first in each window and the stubs packed at its end. Every
+  // second event repeats its tracks with fewer layers, so a row left set in
+  // the bank from two events before would make them pass the threshold.
+  task automatic test_packed();
+    localparam int EVENTS = 6;
+    logic [63:0] full [$];
+    logic [63:0] partial [$];
+    logic [63:0] stubs [$];
+    int row;
+    power_up(64, 8);
+    open_input();
+    for (int index = 0; index < EVENTS; index += 2) begin
+      full.delete();
+      partial.delete();
+      repeat (5) begin
+        stubs.delete();
+        row = -1;
+        while (row < 0)
+          row = make_track($urandom_range(7, 0), $urandom_range(COLUMNS - 1, 0), $urandom_range(7, 0), 'hff, 0,
+                           26, ROWS - 1, stubs);
+        foreach (stubs[stub]) begin
+          full.push_back(stubs[stub]);
+          if (stub < 5) partial.push_back(stubs[stub]);
+        end
+      end
+      fill_noise(STUB_LIMIT, full);
+      fill_noise(STUB_LIMIT, partial);
+      void'(push_event(full, WINDOW, PLACE_END, take_tag()));
+      void'(push_event(partial, WINDOW, PLACE_END, take_tag()));
+    end
+    drain();
+    check_counters();
+    $display("packed: %0d events, 92 idle cycles then 384 stubs in each window", EVENTS);
+  endtask
+
+  // Framing breaches between legal events
+  task automatic test_breach();
+    logic [63:0] stubs [$];
+    power_up(64, 8);
+    open_input();
+
+    build_event(200, 4, stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+
+    // 385 stubs
+    build_event(385, 5, stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+
+    // window of 1 cycle, then the rest of the merged event
+    stubs.delete();
+    void'(push_event(stubs, 1, PLACE_RANDOM, take_tag()));
+    build_event(300, 4, stubs);
+    void'(push_event(stubs, WINDOW - 1, PLACE_RANDOM, take_tag()));
+
+    build_event(150, 3, stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+
+    // windows of 10 and 476 cycles, 455 stubs over the merged event
+    build_event(5, 0, stubs);
+    void'(push_event(stubs, 10, PLACE_RANDOM, take_tag()));
+    build_event(200, 3, stubs);
+    void'(push_event(stubs, 466, PLACE_RANDOM, take_tag()));
+    build_event(250, 3, stubs);
+    void'(push_event(stubs, 300, PLACE_RANDOM, take_tag()));
+
+    repeat (2) begin
+      build_event(STUB_LIMIT, 5, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    drain();
+    check_counters();
+    if (framing.dropped != 72 || framing.merged != 3 || framing.events != 7)
+      fail($sformatf("breach stimulus gave %0d dropped, %0d merged, %0d events; meant 72, 3, 7",
+                     framing.dropped, framing.merged, framing.events));
+    $display("breach: 385 stubs, windows of 1, 10 and 476 cycles, legal events around them");
+  endtask
+
+  // Core reset in mid-event and in each cycle of an APB transfer
+  task automatic test_core_reset();
+    logic [63:0] stubs [$];
+    int length;
+    int target;
+    int data;
+    int first_value;
+    int cut_value;
+    apb_status_t cut_status;
+    apb_status_t first_status;
+    apb_status_t status;
+    power_up(64, 8);
+    open_input();
+    repeat (2) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    drain();
+
+    // reset 150 cycles into an event; the source goes on with its tail
+    for (int index = 0; index < 3; index++) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    target = schedule.size() - 150;
+    while (schedule.size() > target) @(posedge clk);
+    core_reset(CORE_RESET_MINIMUM);
+    drain();
+    $display("core reset 150 cycles into an event: %0d words discarded after it", framing.discarded);
+    if (framing.discarded < 2) fail("bench fault: the tail of the cut event was not discarded");
+
+    // reset 400 cycles into an event; the next event starts while the input is closed
+    for (int index = 0; index < 4; index++) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    target = schedule.size() - 400;
+    while (schedule.size() > target) @(posedge clk);
+    core_reset(CORE_RESET_MINIMUM);
+    drain();
+    check_counters();
+    if (events_checked != 6) fail($sformatf("%0d events reported around the resets, meant 6", events_checked));
+
+    // a transfer while the core is held in reset is refused in its first access cycle
+    fork
+      core_reset(200);
+      begin
+        int cycles;
+        pclk_cycles(6);
+        apb_access(0, ADDRESS_ID, 0, data, status, cycles);
+        registers_checked++;
+        if (status != APB_ERROR || data != 0 || cycles != 2)
+          fail($sformatf("read during a core reset: %s, data %08x, %0d pclk cycles",
+                         outcome(status), data, cycles));
+      end
+    join
+
+    // reset in each cycle of a transfer, then an access in the first cycle
+    // after it: a read in even rounds, so that a late cut write would show,
+    // and a write in odd ones
+    pclk_cycles(SETTLE_PCLK);
+    measure_transfer(length);
+    for (int offset = 0; offset <= length + 1; offset++) begin
+      cut_value = (($urandom & 'hff00) | 'h1) & SCAN_CONFIG_MASK;
+      first_value = (($urandom & 'hff00) | 'h2) & SCAN_CONFIG_MASK;
+      pclk_cycles(2);
+      fork
+        config_write(cut_value, cut_status);
+        begin
+          pclk_cycles(offset);
+          core_reset(CORE_RESET_MINIMUM);
+        end
+      join
+      if (offset % 2 == 0) apb_read(ADDRESS_SCAN_CONFIG, data, first_status);
+      else config_write(first_value, first_status);
+      if (offset % 2 == 0 && first_status == APB_OK && data != SCAN_CONFIG_RESET)
+        fail($sformatf("core reset at transfer cycle %0d: first read gives %04x", offset, data));
+      pclk_cycles(SETTLE_PCLK);
+      apb_read(ADDRESS_SCAN_CONFIG, data, status);
+      registers_checked++;
+      if (status != APB_OK) begin
+        fail($sformatf("read %0d pclk cycles after a core reset refused", SETTLE_PCLK));
+      end else if (data == cut_value) begin
+        fail($sformatf("core reset at transfer cycle %0d: the cut write took effect", offset));
+      end else if (offset % 2 == 1 && first_status == APB_OK && data != first_value) begin
+        fail($sformatf("core reset at transfer cycle %0d: write served in the first cycle after it reads %04x",
+                       offset, data));
+      end else if (!(offset % 2 == 1 && first_status == APB_OK) && data != SCAN_CONFIG_RESET) begin
+        fail($sformatf("core reset at transfer cycle %0d: SCAN_CONFIG reads %04x, expected %04x", offset, data,
+                       SCAN_CONFIG_RESET));
+      end
+      $display("core reset at transfer cycle %0d: cut write %s, %s in the first cycle after %s", offset,
+               outcome(cut_status), access_name(offset % 2),
+               outcome(first_status));
+    end
+    config_write(SCAN_CONFIG_RESET, status);
+
+    // clean events after the last reset
+    open_input();
+    repeat (2) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    drain();
+    check_counters();
+    $display("core_reset: resets in mid-event and in %0d cycles of a transfer", length + 2);
+  endtask
+
+  // APB reset in each cycle of a transfer while events run
+  task automatic test_apb_reset();
+    logic [63:0] stubs [$];
+    int length;
+    int data;
+    int second;
+    int old_value;
+    int cut_value;
+    int first_value;
+    int cut_index;
+    apb_status_t status;
+    apb_status_t second_status;
+    apb_status_t cut_status;
+    power_up(64, 8);
+    open_input();
+    for (int index = 0; index < 4; index++) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+
+    @(negedge pclk);
+    measure_transfer(length);
+    old_value = SCAN_CONFIG_RESET;
+    for (int offset = 0; offset <= length + 1; offset++) begin
+      cut_value = old_value;
+      while (cut_value == old_value) cut_value = (($urandom & $urandom) & 'h0f00) | $urandom_range(8, 5);
+      pclk_cycles(4);
+      cut_index = config_writes.size();
+      fork
+        config_write(cut_value, cut_status);
+        begin
+          pclk_cycles(offset);
+          apb_reset(APB_RESET_MINIMUM);
+        end
+      join
+      if (offset % 2 == 0) begin
+        // read first: the old value or the cut one, whole and stable
+        apb_read(ADDRESS_SCAN_CONFIG, data, status);
+        apb_read(ADDRESS_SCAN_CONFIG, second, second_status);
+        registers_checked += 2;
+        if (status != APB_OK || second_status != APB_OK) fail("read after an APB reset refused");
+        if (data != second) fail($sformatf("SCAN_CONFIG changed after an APB reset: %04x then %04x", data, second));
+        if (data != old_value && data != cut_value)
+          fail($sformatf("APB reset at transfer cycle %0d: SCAN_CONFIG reads %04x, neither %04x nor %04x",
+                         offset, data, old_value, cut_value));
+        if (cut_status == APB_OK && data != cut_value)
+          fail($sformatf("APB reset at transfer cycle %0d: write served but not in effect", offset));
+        if (cut_status == APB_ERROR && data == cut_value)
+          fail($sformatf("APB reset at transfer cycle %0d: refused write took effect", offset));
+        if (config_writes[cut_index].status == WRITE_MAYBE) begin
+          config_writes[cut_index].status = data == cut_value ? WRITE_DONE : WRITE_REFUSED;
+          config_writes[cut_index].finish = cycle;
+        end
+        old_value = data;
+      end else begin
+        // write first: it must be served and stay in effect
+        first_value = (($urandom & $urandom) & 'h0f00) | $urandom_range(8, 5);
+        config_write(first_value, status);
+        if (status != APB_OK) fail("write in the first cycle after an APB reset refused");
+        apb_read(ADDRESS_SCAN_CONFIG, data, status);
+        registers_checked++;
+        if (status != APB_OK || data != first_value)
+          fail($sformatf("APB reset at transfer cycle %0d: SCAN_CONFIG reads %04x after writing %04x", offset, data,
+                         first_value));
+        old_value = first_value;
+      end
+      $display("APB reset at transfer cycle %0d: cut write %s", offset, outcome(cut_status));
+    end
+    drain();
+    check_counters();
+    $display("apb_reset: APB resets in %0d cycles of a transfer while events ran", length + 2);
+  endtask
+
+  // Both resets at their minimums from a state the bench has not set
+  task automatic test_both_resets();
+    logic [63:0] stubs [$];
+    int data;
+    int cut_value;
+    apb_status_t status;
+    apb_status_t first_status;
+    apb_status_t cut_status;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+
+    // random inputs before any reset
+    repeat (40) schedule.push_back({1'($urandom), $urandom, $urandom});
+    repeat (20) begin
+      @(negedge pclk);
+      psel = 1'($urandom);
+      penable = 1'($urandom);
+      pwrite = 1'($urandom);
+      paddr = 12'($urandom);
+      pwdata = $urandom;
+    end
+    schedule.delete();
+    psel = 1'b0;
+    penable = 1'b0;
+
+    fork
+      core_reset(CORE_RESET_MINIMUM);
+      apb_reset(APB_RESET_MINIMUM);
+    join
+    apb_read(ADDRESS_SCAN_CONFIG, data, status);
+    if (status == APB_OK && data != SCAN_CONFIG_RESET)
+      fail($sformatf("first read after both resets: SCAN_CONFIG %04x", data));
+    $display("read in the first cycle after both resets: %s", outcome(status));
+    pclk_cycles(SETTLE_PCLK);
+    expect_register(ADDRESS_STATUS, 0, "STATUS");
+    expect_register(ADDRESS_SCAN_CONFIG, SCAN_CONFIG_RESET, "SCAN_CONFIG");
+    check_counters();
+
+    open_input();
+    for (int index = 0; index < 3; index++) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    repeat (600) @(posedge clk);
+
+    // both again, in mid-event and in a transfer
+    @(negedge pclk);
+    cut_value = 'h0f05;
+    fork
+      config_write(cut_value, cut_status);
+      begin
+        pclk_cycles(2);
+        fork
+          core_reset(CORE_RESET_MINIMUM);
+          apb_reset(APB_RESET_MINIMUM);
+        join
+      end
+    join
+    config_write('h0307, first_status);
+    $display("write in the first cycle after both resets: %s", outcome(first_status));
+    pclk_cycles(SETTLE_PCLK);
+    apb_read(ADDRESS_SCAN_CONFIG, data, status);
+    registers_checked++;
+    if (status != APB_OK) fail("read after both resets refused");
+    else if (data == cut_value) fail("write cut by both resets took effect");
+    else if (data != (first_status == APB_OK ? 'h0307 : SCAN_CONFIG_RESET))
+      fail($sformatf("SCAN_CONFIG reads %04x after a write that was %s", data, outcome(first_status)));
+    for (int index = 0; index < 2; index++) begin
+      build_event(STUB_LIMIT, 6, stubs);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    drain();
+    check_counters();
+    $display("both_resets: both resets at their minimums, from an unset start and in mid-transfer");
+  endtask
+
+  // Every register
+  task automatic test_registers();
+    logic [63:0] stubs [$];
+    int patterns [4] = '{'hffffffff, 'h00000000, 'haaaaaaaa, 'h55555555};
+    int unmapped [6] = '{'h00c, 'h02c, 'h030, 'h100, 'h800, 'hffc};
+    int counters [7] = '{ADDRESS_EVENT_COUNT, ADDRESS_DROPPED_STUBS, ADDRESS_MERGED_EVENTS,
+                         ADDRESS_TRUNCATED_ROWS, ADDRESS_TABLE_OVERFLOWS, ADDRESS_DISCARDED_WORDS,
+                         ADDRESS_TRACK_COUNT};
+    int data;
+    apb_status_t status;
+    power_up(64, 8);
+    pclk_cycles(SETTLE_PCLK);
+
+    // reset values, STATUS first while the input is still closed
+    expect_register(ADDRESS_STATUS, 0, "STATUS");
+    expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    expect_register(ADDRESS_SCAN_CONFIG, SCAN_CONFIG_RESET, "SCAN_CONFIG");
+    foreach (counters[index]) expect_register(counters[index], 0, $sformatf("counter %03x", counters[index]));
+
+    // read-write bits
+    foreach (patterns[index]) begin
+      apb_write(ADDRESS_SCAN_CONFIG, patterns[index], status);
+      if (status != APB_OK) fail("SCAN_CONFIG write refused");
+      expect_register(ADDRESS_SCAN_CONFIG, patterns[index] & SCAN_CONFIG_MASK, "SCAN_CONFIG");
+    end
+
+    // address bits 1:0 ignored
+    apb_write(ADDRESS_SCAN_CONFIG + 3, 'h0a05, status);
+    if (status != APB_OK) fail("SCAN_CONFIG write at offset 3 refused");
+    expect_register(ADDRESS_SCAN_CONFIG + 1, 'h0a05, "SCAN_CONFIG at offset 1");
+    expect_register(ADDRESS_ID + 2, ID_VALUE, "ID at offset 2");
+
+    // read-only and unmapped
+    expect_refused(1, ADDRESS_ID);
+    expect_refused(1, ADDRESS_STATUS);
+    foreach (unmapped[index]) begin
+      expect_refused(0, unmapped[index]);
+      expect_refused(1, unmapped[index]);
+    end
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a refused write");
+    expect_register(ADDRESS_STATUS, 0, "STATUS after a refused write");
+    expect_register(ADDRESS_SCAN_CONFIG, 'h0a05, "SCAN_CONFIG after refused writes");
+    apb_write(ADDRESS_SCAN_CONFIG, SCAN_CONFIG_RESET, status);
+
+    // input open only after the first end-of-event word
+    while (core_in_reset || cycle < reset_release_cycle + OPEN_LATE + 20) @(posedge clk);
+    @(negedge pclk);
+    expect_register(ADDRESS_STATUS, 0, "STATUS before the first end-of-event word");
+    open_input();
+    repeat (40) @(posedge clk);
+    @(negedge pclk);
+    expect_register(ADDRESS_STATUS, 1, "STATUS after the first end-of-event word");
+
+    // traffic that moves every counter
+    build_event(390, 4, stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    build_event(3, 0, stubs);
+    void'(push_event(stubs, 10, PLACE_RANDOM, take_tag()));
+    build_overflow_event(stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    build_truncating_event(stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    drain();
+    check_counters();
+
+    // a write of any value clears a counter
+    foreach (counters[index]) begin
+      apb_write(counters[index], $urandom | 1, status);
+      if (status != APB_OK) fail($sformatf("write to counter %03x refused", counters[index]));
+      expect_register(counters[index], 0, $sformatf("counter %03x after a write", counters[index]));
+    end
+    expect_register(ADDRESS_STATUS, 1, "STATUS");
+    $display("registers: reset values, read-write bits, refused writes, unmapped addresses, counter clears");
+  endtask
+
+  // More than eight tracks in one event
+  function automatic void build_overflow_event(ref logic [63:0] stubs [$]);
+    int row;
+    stubs.delete();
+    for (int track = 0; track < 12; track++) begin
+      row = -1;
+      while (row < 0)
+        row = make_track(track % 8, $urandom_range(COLUMNS - 1, 0), $urandom_range(7, 0), 'hff, 0,
+                         5 * track, 5 * track + 4, stubs);
+    end
+    fill_noise(300, stubs);
+  endfunction
+
+  // Three tracks in one slice row
+  function automatic void build_truncating_event(ref logic [63:0] stubs [$]);
+    logic [63:0] trial [$];
+    int row;
+    int slice;
+    bit placed;
+    placed = 0;
+    while (!placed) begin
+      trial.delete();
+      slice = $urandom_range(7, 0);
+      row = $urandom_range(50, 10);
+      placed = make_track(slice, 2, $urandom_range(7, 0), 'hff, 0, row, row, trial) == row &&
+               make_track(slice, 7, $urandom_range(7, 0), 'hff, 0, row, row, trial) == row &&
+               make_track(slice, 12, $urandom_range(7, 0), 'hff, 0, row, row, trial) == row;
+    end
+    stubs = trial;
+    fill_noise(250, stubs);
+  endfunction
+
+  // Tracks whose rows are set together, each at a row step from one random row
+  function automatic void place_group(track_spec_t specs [$], ref logic [63:0] stubs [$]);
+    logic [63:0] trial [$];
+    int row;
+    bit placed;
+    int attempts;
+    placed = 0;
+    attempts = 0;
+    while (!placed && attempts < 1000) begin
+      trial.delete();
+      row = $urandom_range(60, 2);
+      placed = 1;
+      foreach (specs[index]) begin
+        if (make_track(specs[index].slice, specs[index].column, specs[index].zbin, specs[index].layers, 0,
+                       row + specs[index].row_step, row + specs[index].row_step, trial) < 0)
+          placed = 0;
+      end
+      attempts++;
+    end
+    if (!placed) fail("bench fault: a group of tracks found no row");
+    foreach (trial[index]) stubs.push_back(trial[index]);
+  endfunction
+
+  // A track of all layers in slice 3 at the first or the last row
+  function automatic void place_at_row(int row, ref logic [63:0] stubs [$]);
+    int placed_row;
+    placed_row = -1;
+    for (int attempt = 0; attempt < 1000 && placed_row < 0; attempt++)
+      placed_row = make_track(3, $urandom_range(COLUMNS - 1, 0), $urandom_range(7, 0), 'hff, 0, row, row, stubs);
+    if (placed_row < 0) fail($sformatf("bench fault: no track fits row %0d", row));
+  endfunction
+
+  // Few tracks and little noise, so that the scan and suppression rules show
+  // in the table: plateaus along a row and a column, one cell in two
+  // neighbouring slices with equal and with unequal counts, a track without
+  // its seed layers, and tracks in the first and the last row.
+  function automatic void build_rules_event(int noise, ref logic [63:0] stubs [$]);
+    track_spec_t specs [$];
+    stubs.delete();
+    specs = '{'{slice: 0, column: 5, zbin: 2, layers: 'h3f, row_step: 0},
+              '{slice: 0, column: 6, zbin: 2, layers: 'h3f, row_step: 0}};
+    place_group(specs, stubs);
+    specs = '{'{slice: 2, column: 9, zbin: 6, layers: 'h3f, row_step: 0},
+              '{slice: 2, column: 9, zbin: 6, layers: 'h3f, row_step: 1}};
+    place_group(specs, stubs);
+    specs = '{'{slice: 4, column: 7, zbin: 0, layers: 'h7f, row_step: 0},
+              '{slice: 5, column: 7, zbin: 0, layers: 'h7f, row_step: 0}};
+    place_group(specs, stubs);
+    specs = '{'{slice: 6, column: 8, zbin: 3, layers: 'h7f, row_step: 0},
+              '{slice: 7, column: 9, zbin: 3, layers: 'hff, row_step: 0}};
+    place_group(specs, stubs);
+    specs = '{'{slice: 1, column: 10, zbin: 4, layers: 'hfc, row_step: 0}};
+    place_group(specs, stubs);
+    place_at_row(0, stubs);
+    place_at_row(ROWS - 1, stubs);
+    fill_noise(stubs.size() + noise, stubs);
+  endfunction
+
+  // Equal counts across rows, and at the top of the table one cell in two
+  // neighbouring slices with a third track in the same row further away
+  function automatic void build_tie_event(ref logic [63:0] stubs [$]);
+    track_spec_t specs [$];
+    int row;
+    int column;
+    stubs.delete();
+    for (int track = 0; track < 8; track++) begin
+      row = -1;
+      while (row < 0)
+        row = make_track((3 * track) % 8, $urandom_range(COLUMNS - 1, 0), $urandom_range(7, 0), 'h7f, 0,
+                         6 * track, 6 * track + 2, stubs);
+    end
+    column = $urandom_range(11, 4);
+    specs = '{'{slice: 2, column: column, zbin: 5, layers: 'hff, row_step: 0},
+              '{slice: 3, column: column, zbin: 5, layers: 'hff, row_step: 0},
+              '{slice: 6, column: column, zbin: 1, layers: 'hff, row_step: 0}};
+    place_group(specs, stubs);
+    fill_noise(300, stubs);
+  endfunction
+
+  task automatic test_overflow();
+    logic [63:0] stubs [$];
+    int overflows;
+    int truncations;
+    int ties;
+    int row_ties;
+    track_t entries [$];
+    power_up(64, 8);
+    open_input();
+    build_overflow_event(stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    build_truncating_event(stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    build_tie_event(stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    build_overflow_event(stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    build_rules_event(40, stubs);
+    void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    drain();
+    check_counters();
+
+    // the stimulus must have reached what it is meant to
+    overflows = 0;
+    truncations = 0;
+    ties = 0;
+    row_ties = 0;
+    foreach (completed_results[index]) begin
+      overflows += completed_results[index].overflow;
+      truncations += completed_results[index].truncated_rows;
+      entries = completed_results[index].table_entries;
+      for (int entry = 1; entry < entries.size(); entry++)
+        if (entries[entry].count == entries[entry - 1].count) begin
+          if (entries[entry].row != entries[entry - 1].row) ties++;
+          else if (entries[entry].slice != entries[entry - 1].slice) row_ties++;
+        end
+    end
+    if (overflows < 2 || truncations < 1 || ties < 4 || row_ties < 1)
+      fail($sformatf("overflow stimulus reached %0d overflows, %0d truncated rows, %0d and %0d ties", overflows,
+                     truncations, ties, row_ties));
+    $display("overflow: %0d events over eight tracks, %0d truncated slice rows, %0d ties across rows, %0d in a row",
+             overflows, truncations, ties, row_ties);
+  endtask
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (started && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_test();
+    end
+  end
+
+  // MAIN
+  initial begin
+    int model_faults;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    next_tag = $urandom_range(4095, 0);
+
+    model_faults = self_test();
+    if (model_faults != 0) fail($sformatf("model self-test: %0d faults", model_faults));
+    else $display("model self-test passed");
+
+    started = 1'b1;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 6000;
+        test_workload();
+      end
+      "random": begin
+        watchdog_cycles = 8000;
+        test_random();
+      end
+      "packed": begin
+        watchdog_cycles = 6000;
+        test_packed();
+      end
+      "breach": begin
+        watchdog_cycles = 8000;
+        test_breach();
+      end
+      "core_reset": begin
+        watchdog_cycles = 14000;
+        test_core_reset();
+      end
+      "apb_reset": begin
+        watchdog_cycles = 8000;
+        test_apb_reset();
+      end
+      "both_resets": begin
+        watchdog_cycles = 8000;
+        test_both_resets();
+      end
+      "registers": begin
+        watchdog_cycles = 8000;
+        test_registers();
+      end
+      "overflow": begin
+        watchdog_cycles = 5000;
+        test_overflow();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
