@@ -5,7 +5,8 @@ The architecture plan was reviewed before design work by working concrete
 cases through it: ordinary operation, limits and mode changes, and the area,
 timing, clock and power budgets. Each fault below was shown with a failing
 case and the plan was changed. The last column names the test or run that
-covers the fix. A second reading of the plan added the rows marked R2.
+covers the fix. A second reading of the plan added the rows marked R2, and
+the first floorplan runs the row marked R3.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +132,17 @@ covers the fix. A second reading of the plan added the rows marked R2.
      - The table keeps the eight highest counts, ties by row, slice and slot.
        An overflow is flagged in the event's last record and counted.
      - Bench run ``test=overflow``.
+   * - R3-1
+     - The plan's partition outline (109 x 143 um) assumed cells of 0.33 um2.
+       At the measured 0.15 um2 and 52% utilization the first placed
+       partition was 112 x 149 um, so two rows and a 24 um spine needed
+       323 um of the 320 um die.
+     - high
+     - The partition is 113 um wide, from four partitions and three 8 um
+       channels in the 480 um west of the notch, and its height follows from
+       utilization (about 147 um); the spine is 22 um.
+     - Partition and top floorplan runs and the floorplan check script
+       (channels at most 12 um, every partition inside the L).
 
 Findings left open by the plan and settled in the specification: the bit
 fields of the stub, vote, candidate and record words, the register map and the

@@ -419,26 +419,29 @@ Floorplan
 The die is an L of 640 x 320 um. The northeast corner, 160 um wide by 107 um
 high, belongs to the output-link block.
 
-Partition size. A partition holds 16 column memories of 8.36 x 33.6 um
-(281 um2 each) and about 24,000 cells. At the ASAP7 average cell area of about
-0.33 um2 this is about 7,900 um2 of cells and 4,500 um2 of memory. At 52%
-utilization over the cell area plus the macros, the partition needs about
-24,000 um2, so 109 x 143 um holds it with the memory tiers below.
+Partition size. The partition's width is set by the array: four partitions and
+three 8 um channels must fit the 480 um west of the notch with about 2 um to
+the die edge and to the notch, so a partition is (480 - 4 - 3 x 8) / 4 = 113 um
+wide. Its height follows from 52% utilization. At 16 columns the scan netlist
+has about 25,800 cells of 0.15 um2 on average (3,870 um2) and 16 column
+memories of 8.36 x 33.6 um (4,494 um2), so the core needs
+(3,870 + 4,494) / 0.52 = 16,085 um2, about 111 x 145 um inside a 113 x 147 um
+outline.
 
 Column memories are 8.36 um wide, so 16 side by side need 134 um, more than
 the partition's width. They stand in two tiers of eight along the north edge,
 even columns in one and odd in the other, back to back in pairs (MY and R0)
 around an 8 um pin channel. A pair is 2 x 8.36 + 8 = 24.7 um wide, and four
-pairs with three 3.5 um gaps fill 109 um. Each tier is 33.6 um high, so both
-tiers take about 71 um. The logic lies in the band of about 70 um between the
-tiers and the south edge, where every port is placed (the spine edge).
+pairs fill 99 um of the 111 um core. Each tier is 33.6 um high, so both tiers
+take about 71 um. The logic lies in the band of about 74 um between the tiers
+and the south edge, where every port is placed (the spine edge).
 
-Array of partitions. Four columns of two partitions, 109 um wide with 10 um
-channels, need 4 x 109 + 3 x 10 = 466 um, which leaves 7 um to each edge of the
-480 um west of the notch. Two rows of 143 um and a 24 um spine give 310 um of
-the 320 um height. North copies are R0 and south copies MX, so both rows face
-the spine with the same abstract. Column pair p (0 at the west) holds slice 2p
-in the north row and slice 2p + 1 in the south row.
+Array of partitions. Four columns of two partitions, 113 um wide with 8 um
+channels, need 4 x 113 + 3 x 8 = 476 um of the 480 um west of the notch. Two
+rows of 147 um leave a spine of 320 - 4 - 2 x 147 = 22 um. North copies are R0
+and south copies MX, so both rows face the spine with the same abstract.
+Column pair p (0 at the west) holds slice 2p in the north row and slice 2p + 1
+in the south row.
 
 Hub. The region below the notch, 160 x 213 um, holds the six stub-buffer
 memories with the merge among them where the spine enters, the readback lanes

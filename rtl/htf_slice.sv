@@ -38,7 +38,7 @@ module htf_slice
   logic [NUM_COLUMNS-1:0]             write_enable;
   logic [NUM_COLUMNS-1:0][ROW_BITS:0] write_address;
   logic [63:0]                        write_mask;
-  logic                               write_data;
+  logic [NUM_COLUMNS-1:0]             write_data;
   logic                               row_read;
   logic                               close_valid;
   logic                               close_bank;
@@ -76,7 +76,7 @@ module htf_slice
       .write_enable  (write_enable[column]),
       .write_address (write_address[column]),
       .write_mask    (write_mask),
-      .write_data    (write_data),
+      .write_data    (write_data[column]),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data[column])

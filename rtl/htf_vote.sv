@@ -12,7 +12,7 @@ module htf_vote
   output logic [NUM_COLUMNS-1:0]        write_enable,
   output logic [NUM_COLUMNS-1:0][6:0]   write_address,
   output logic [63:0]                   write_mask,
-  output logic                          write_data,
+  output logic [NUM_COLUMNS-1:0]        write_data,    // one copy per column
   output logic                          close_valid,      // an end-of-event word closes the fill bank
   output logic                          close_bank,
   output logic [COUNT_BITS-1:0]         close_threshold,
@@ -337,7 +337,13 @@ module htf_vote
 
   always_ff @(posedge clk) begin
     write_mask <= take_vote ? vote_mask(zbin3, layer3, two_strip3) : '1;
-    write_data <= take_vote;
+  end
+
+  // One data register per column: a single one would drive all 64 data pins
+  // of every memory. Kept so that synthesis cannot merge the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    write_data <= {NUM_COLUMNS{take_vote}};
   end
 
   // CHECKS
@@ -360,7 +366,7 @@ module htf_vote
                 || (take_clear && clear_count == (ROW_BITS + 1)'(CLEAR_DONE - 1)))
           else $error("fill bank switched while it still has rows to clear");
       end
-      assert (!(sweep_active && write_data && (|write_enable)))
+      assert (!(sweep_active && (|(write_data & write_enable))))
         else $error("vote written during the clear sweep");
     end
   end

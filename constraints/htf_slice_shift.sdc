@@ -1,0 +1,33 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The column memories have a typical view only, so they get twice the cell
+# derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# TEST CONTROLS
+# Every scan flop takes SI in shift mode.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode holds the clock gates open.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT ELECTRICAL
+set data_inputs [get_ports {rst_n vote_valid vote_word[*] slice_id[*] scan_en test_mode scan_in[*]}]
+set data_outputs [get_ports {cand_data[*] scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 $data_outputs
+
+# PORT BUDGETS
+# Half the shift period on each side of the boundary.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 5000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 5000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs

@@ -1,0 +1,56 @@
+source [file dirname [info script]]/kit.tcl
+
+set_thread_count $thread_count
+
+# The kit's SIMPLE libraries have timing groups on output pins.
+suppress_message STA 1212
+
+proc read_kit_lefs {macros} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $macros {
+    read_lef [dict get $macro_lefs $macro]
+  }
+}
+
+# Liberty of the cells and the named macros for each corner. A single corner
+# gets no corner name.
+proc read_kit_libs {corners macros} {
+  global macro_libs
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_option {}
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    foreach lib [cell_libs $corner] {
+      read_liberty {*}$corner_option $lib
+    }
+    foreach macro $macros {
+      read_liberty {*}$corner_option [dict get $macro_libs $macro]
+    }
+  }
+}
+
+# Wire RC of the kit, with clock wires estimated on M5 in place of the kit's
+# 51 ohm/um. M8 and M9 get the extraction rules' resistance, which the kit
+# leaves out and grid analysis needs.
+proc set_kit_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc set_kit_dont_use {} {
+  global dont_use_patterns
+  foreach pattern $dont_use_patterns {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}

@@ -1,0 +1,42 @@
+set design htf_slice
+set column_macro fakeregfile_128x64
+set clock_port clk
+set clock_period_ps 943
+
+# SYNTHESIS
+# ABC sees only the logic between registers. Its delay target is the period
+# less uncertainty (28), clock to output (55) and setup (30) of a scan flop,
+# then less the 5% derate and about 15% for wires, so (943 - 113) / 1.05 * 0.85.
+set synth_delay_ps 670
+
+# FLOORPLAN
+# Utilization counts cells, taps and macros over the core. The placed design
+# may exceed the floorplan figure by the port and repair buffers.
+set utilization 0.52
+set utilization_tolerance 0.03
+set core_margin 1.08
+set pin_channel 8.0
+set pair_gap 3.5
+set pair_orientations {MY R0}
+set macro_row_halo 1.08
+
+# PINS
+set pin_edge south
+set pin_layer M5
+set pin_length 0.48
+set pin_pitch 0.96
+
+# POWER
+set supply_pin_layer M6
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chain_count 4
+set scan_enable_port scan_en

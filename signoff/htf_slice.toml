@@ -1,0 +1,52 @@
+include = "signoff/htf_slice.limits.toml"
+design = "designs/htf_slice.json"
+
+[files]
+synth = "build/htf_slice/synth.v"
+odb = "build/htf_slice/final.odb"
+gds = "build/htf_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/htf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/htf_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after global placement; the RTL ties scan_out low"
+
+# PORT BUDGETS
+# Derived in the functional SDC from the stations at the pair's pins.
+[[timing.port]]
+name = ["rst_n", "vote_valid", "vote_word*", "slice_id*", "scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.02, 0.15]
+
+[[timing.port]]
+name = ["cand_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0

@@ -1,0 +1,2 @@
+create_clock -name clk -period 943 [get_ports clk]
+set_input_delay -clock clk 150 [get_ports {vote_word[*] vote_valid rst_n slice_id[*] scan_in[*]}]
