@@ -44,11 +44,13 @@
       "+test=apb_reset",
       "+test=both_resets",
       "+test=registers",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=dense +seed=1",
+      "+test=dense +seed=2 +test_mode=1"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/htf_model.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/slice/config.tcl", "sdc": ["constraints/htf_slice_func.sdc"]},

@@ -173,13 +173,19 @@ module htf_regs
     end
   end
 
+  // CORE READY
+  // The flag is the source of a crossing into pclk, so it must stay a flop of
+  // its own; synthesis would otherwise merge it with another copy of the reset.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_ready <= rst_n;
+  end
+
   // ACKNOWLEDGE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_ready <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
       if (access) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
