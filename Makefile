@@ -1,8 +1,8 @@
 include flow/common/kit.mk
 
-.PHONY: all ci slice-synth slice-place slice-global-route slice-views ci-slice early-slice check-slice-floorplan check-slice-cases
-all: slice-place
-ci: ci-slice
+.PHONY: all ci slice-synth slice-place slice-cts slice-global-route slice-route slice-final slice-gds \
+  slice-views slice-signoff ci-slice early-slice check-slice-floorplan check-slice-cases
+all: slice-gds slice-views
 
 # PARTITION
 SLICE_BUILD ?= build/htf_slice
@@ -10,16 +10,22 @@ SLICE_DESIGN := designs/htf_slice.json
 SLICE_RTL ?= $(call design_files,$(SLICE_DESIGN))
 SLICE_FUNC_SDC := constraints/htf_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/htf_slice_shift.sdc
-SLICE_COMMON := flow/common/kit.tcl flow/common/openroad.tcl flow/slice/config.tcl
+SLICE_COMMON := flow/common/kit.tcl flow/common/openroad.tcl flow/common/report.tcl flow/slice/config.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) THREADS=$(THREADS)
+SLICE_CORNERS := SS TT FF
+SLICE_LIBS := $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/htf_slice_$(corner).lib)
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-place: $(SLICE_BUILD)/placed.odb $(SLICE_BUILD)/placed.png
-slice-global-route: $(SLICE_BUILD)/7_global_route.odb
-slice-views: $(SLICE_BUILD)/htf_slice.lef
+slice-cts: $(SLICE_BUILD)/7_cts.odb
+slice-global-route: $(SLICE_BUILD)/8_global_route.odb
+slice-route: $(SLICE_BUILD)/9_detail_route.odb
+slice-final: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.png
+slice-gds: $(SLICE_BUILD)/final.gds
+slice-views: $(SLICE_BUILD)/htf_slice.lef $(SLICE_LIBS)
 
 $(SLICE_BUILD)/synth.stamp: FORCE
-	@$(STAMP) $@ $(SLICE_RTL) flow/slice/synth.tcl $(SLICE_COMMON) -- "rtl $(SLICE_RTL)"
+	@$(STAMP) $@ $(SLICE_RTL) flow/slice/synth.tcl flow/common/kit.tcl flow/slice/config.tcl -- "rtl $(SLICE_RTL)"
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp
 	$(call run_stage,$(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" $(YOSYS) -c flow/slice/synth.tcl,$(SLICE_BUILD)/logs/1_synth.log)
 	@grep -E "Number of cells|Chip area" $(SLICE_BUILD)/synth_stat.txt | tail -2
@@ -55,17 +61,51 @@ $(SLICE_BUILD)/placed.odb $(SLICE_BUILD)/placed.def &: $(SLICE_BUILD)/place.stam
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/place.tcl,$(SLICE_BUILD)/logs/6_place.log)
 	@cat $(SLICE_BUILD)/reports/place_summary.txt
 
-$(SLICE_BUILD)/global_route.stamp: $(SLICE_BUILD)/placed.odb FORCE
-	@$(STAMP) $@ $(SLICE_BUILD)/placed.odb flow/slice/global_route.tcl $(SLICE_FUNC_SDC) $(SLICE_COMMON)
-$(SLICE_BUILD)/7_global_route.odb: $(SLICE_BUILD)/global_route.stamp
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/global_route.tcl,$(SLICE_BUILD)/logs/7_global_route.log)
+$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/placed.odb flow/slice/cts.tcl $(SLICE_FUNC_SDC) $(SLICE_COMMON)
+$(SLICE_BUILD)/7_cts.odb: $(SLICE_BUILD)/cts.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/cts.tcl,$(SLICE_BUILD)/logs/7_cts.log)
+	@cat $(SLICE_BUILD)/reports/cts_summary.txt
+
+$(SLICE_BUILD)/global_route.stamp: $(SLICE_BUILD)/7_cts.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/7_cts.odb flow/slice/global_route.tcl $(SLICE_FUNC_SDC) $(SLICE_COMMON)
+$(SLICE_BUILD)/8_global_route.odb: $(SLICE_BUILD)/global_route.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/global_route.tcl,$(SLICE_BUILD)/logs/8_global_route.log)
 	@cat $(SLICE_BUILD)/reports/global_route_summary.txt
 
-$(SLICE_BUILD)/htf_slice.lef: $(SLICE_BUILD)/placed.odb flow/slice/abstract.tcl
-	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/abstract.tcl,$(SLICE_BUILD)/logs/7_abstract.log)
+# The detailed router runs on more threads than the other stages.
+$(SLICE_BUILD)/detail_route.stamp: $(SLICE_BUILD)/8_global_route.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/8_global_route.odb flow/slice/detail_route.tcl $(SLICE_COMMON)
+$(SLICE_BUILD)/9_detail_route.odb: $(SLICE_BUILD)/detail_route.stamp
+	$(call run_stage,BUILD_DIR=$(SLICE_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -exit flow/slice/detail_route.tcl,$(SLICE_BUILD)/logs/9_detail_route.log)
+	@cat $(SLICE_BUILD)/reports/detail_route_summary.txt
 
-$(SLICE_BUILD)/placed.png: $(SLICE_BUILD)/placed.def scripts/layout_image.py
-	$(call run_stage,$(KLAYOUT_PYTHON) scripts/layout_image.py $< $@,$(SLICE_BUILD)/logs/6_image.log)
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/9_detail_route.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/9_detail_route.odb flow/slice/finish.tcl $(SLICE_FUNC_SDC) $(SLICE_COMMON)
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef &: $(SLICE_BUILD)/final.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/finish.tcl,$(SLICE_BUILD)/logs/10_final.log)
+	@cat $(SLICE_BUILD)/reports/final_summary.txt
+
+# The fakeregfile macros have no layout in the kit, so their cells stay empty.
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/common/stream_gds.py
+	$(call run_stage,$(KLAYOUT_PYTHON) flow/common/stream_gds.py $< $(SLICE_BUILD)/final_stream.txt \
+	  $(KIT_LAYOUT_TECH) $@ htf_slice 'fake.*',$(SLICE_BUILD)/logs/11_gds.log)
+
+# HAND-OFF VIEWS
+$(SLICE_BUILD)/htf_slice.lef: $(SLICE_BUILD)/final.odb flow/slice/abstract.tcl
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/abstract.tcl,$(SLICE_BUILD)/logs/12_abstract.log)
+
+$(SLICE_BUILD)/htf_slice_%.lib: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef flow/slice/timing_view.tcl $(SLICE_FUNC_SDC)
+	$(call run_stage,$(SLICE_ENV) CORNER=$* $(OPENROAD) -exit flow/slice/timing_view.tcl,$(SLICE_BUILD)/logs/13_view_$*.log)
+	@head -1 $(SLICE_BUILD)/reports/view_$*.txt
+
+# PICTURES
+$(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.def scripts/layout_image.py
+	$(call run_stage,$(KLAYOUT_PYTHON) scripts/layout_image.py $< $@,$(SLICE_BUILD)/logs/image_$*.log)
+
+# SIGN-OFF
+slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v
+	signoff run signoff/htf_slice.toml --out build/signoff/htf_slice -j $(THREADS)
 
 # PARTITION CHECKS
 # Each case of tests/cases damages a copy of the placed design, or brings its
@@ -86,10 +126,10 @@ check-slice-cases: $(SLICE_BUILD)/placed.odb
 early-slice: $(SLICE_BUILD)/placed.odb
 	$(call run_check,early sign-off,$(call SLICE_EARLY,$<))
 
-# The global route stage fails on overflow. With scan_en high the clock gates'
-# SE pins are held at 1, and OpenSTA then passes no clock through them, so
-# shift mode is held to its names only.
-ci-slice: $(SLICE_BUILD)/placed.odb $(SLICE_BUILD)/7_global_route.odb
+# CI runs the flow through placement. With scan_en high the clock gates' SE
+# pins are held at 1, and OpenSTA then passes no clock through them, so shift
+# mode is held to its names only.
+ci-slice: $(SLICE_BUILD)/placed.odb
 	$(call run_check,functional constraints,$(call SLICE_CHECK,constraints,CHECK_SDC=$(SLICE_FUNC_SDC)))
 	$(call run_check,shift constraints,$(call SLICE_CHECK,constraints,CHECK_SDC=$(SLICE_SHIFT_SDC) CHECK_ENDPOINTS=0))
 	$(call run_check,macros,$(call SLICE_CHECK,macros))
@@ -99,3 +139,5 @@ ci-slice: $(SLICE_BUILD)/placed.odb $(SLICE_BUILD)/7_global_route.odb
 	$(call run_check,early sign-off,$(call SLICE_EARLY,$<))
 
 -include flow/top/top.mk
+-include tests/ci.mk
+include tests/fourstate/fourstate.mk

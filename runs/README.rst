@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS
+(0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold uncertainty; hold is at
+FF where a clock tree exists, else at SS with ideal clocks. Figures that rest
+on the memories' typical-only timing (derated by 10%) are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - r01
+     - both
+     - f40bafc
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,134 + 8 x 3,421
+     - 21,132 + 8 x 25,802
+   * - r02
+     - htf_slice
+     - a6bc5b6
+     - global route
+     - -240.6
+     - -27,900
+     - 34.7
+     - 0
+     - not run
+     - 3,940
+     - 25,746
+   * - r03
+     - htf_top
+     - 6b22209
+     - placement
+     - -0.8
+     - -3.4
+     - 19.5
+     - not run
+     - not run
+     - 3,977
+     - 22,043
+
+Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``.
