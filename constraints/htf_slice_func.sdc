@@ -20,7 +20,12 @@ set_case_analysis 0 [get_ports test_mode]
 # PORT ELECTRICAL
 set data_inputs [get_ports {rst_n vote_valid vote_word[*] slice_id[*] scan_en test_mode scan_in[*]}]
 set data_outputs [get_ports {cand_data[*] scan_out[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# Timing views of the partition are written with the clock undriven, because
+# the model would count the driver's delay into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 8 $data_outputs
 
 # PORT BUDGETS
@@ -31,11 +36,12 @@ set_load 8 $data_outputs
 #   output  spine wire and one buffer 35 + station setup 30 = 65 ps
 # Both are budgeted at 150 ps. The margin covers the clock skew between the
 # levels, and the partition keeps 943 - 28 - 150 = 765 ps for its side. At FF
-# the station's clock to output is about 20 ps and its hold about 0 ps, which
-# give the minimums.
+# the station's clock to output is about 20 ps and its hold about 0 ps. The
+# input minimum is taken as 0, as in shift mode, so that one hold repair of
+# the flow covers both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 150 $data_inputs
-set_input_delay {*}$outside -min 20 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 150 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs

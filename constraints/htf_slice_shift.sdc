@@ -20,7 +20,12 @@ set_case_analysis 1 [get_ports test_mode]
 # PORT ELECTRICAL
 set data_inputs [get_ports {rst_n vote_valid vote_word[*] slice_id[*] scan_en test_mode scan_in[*]}]
 set data_outputs [get_ports {cand_data[*] scan_out[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# Timing views of the partition are written with the clock undriven, because
+# the model would count the driver's delay into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 8 $data_outputs
 
 # PORT BUDGETS

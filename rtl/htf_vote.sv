@@ -333,17 +333,18 @@ module htf_vote
         write_address[column] <= {clear_bank, clear_count[ROW_BITS-1:0]};
       end
     end
+
+    // One data register per column, since a single one would drive the data
+    // pins of every memory. Each copy is a flop of its own with keep, because
+    // synthesis merges equal bits of one register even when it is kept.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_data[column] <= take_vote;
+    end
   end
 
   always_ff @(posedge clk) begin
     write_mask <= take_vote ? vote_mask(zbin3, layer3, two_strip3) : '1;
-  end
-
-  // One data register per column: a single one would drive all 64 data pins
-  // of every memory. Kept so that synthesis cannot merge the copies.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    write_data <= {NUM_COLUMNS{take_vote}};
   end
 
   // CHECKS

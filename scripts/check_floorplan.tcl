@@ -31,6 +31,15 @@ proc fail {message} {
   lappend failures $message
 }
 
+# OUTLINE
+# The width is fixed by the array of partitions at the top.
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+lappend results [format "outline %.2f x %.2f um (width %.2f)" $die_width $die_height $outline_width]
+if {abs($die_width - $outline_width) > 0.001} {
+  fail [format "outline: width %.3f um, expected %.3f" $die_width $outline_width]
+}
+
 # UTILIZATION
 set used 0.0
 set macros {}
@@ -174,7 +183,13 @@ foreach value [list [lindex [split $signal_layers -] 1] [lindex [split $clock_la
 foreach net [$block getNets] {
   foreach wire [$net getSWires] {
     foreach shape [$wire getWires] {
-      set layer [expr {[$shape isVia] ? [[$shape getBlockVia] getTopLayer] : [$shape getTechLayer]}]
+      if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+      } elseif {[$shape getBlockVia] ne "NULL"} {
+        set layer [[$shape getBlockVia] getTopLayer]
+      } else {
+        set layer [[$shape getTechVia] getTopLayer]
+      }
       if {[$layer getRoutingLevel] > $top_level} {
         fail "routing layers: [$net getName] has a shape on [$layer getName]"
       }

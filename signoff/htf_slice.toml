@@ -33,7 +33,7 @@ reason = "scan flops are swapped in after synthesis and stitched after global pl
 [[timing.port]]
 name = ["rst_n", "vote_valid", "vote_word*", "slice_id*", "scan_en", "test_mode", "scan_in*"]
 modes = ["func"]
-input_ns = [0.02, 0.15]
+input_ns = [0.0, 0.15]
 
 [[timing.port]]
 name = ["cand_data*", "scan_out*"]

@@ -1,9 +1,12 @@
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS)
+OPENROAD_ROUTE ?= openroad -no_init -no_splash -threads $(ROUTE_THREADS)
 YOSYS ?= yosys
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAMP := flow/common/stamp.sh
+KIT_LAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 SHELL := /bin/bash
 
 # RTL files of a design description

@@ -77,3 +77,19 @@ set site_name asap7sc7p5t
 # SCAN
 # Map of each plain flop to the scan flop that replaces it.
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# FILL
+# Each flavour has its own fill, since a gap takes the implant of its
+# neighbours.
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells [cell_name $base $vt]
+  }
+}
+
+# GDS
+set cell_gds {}
+foreach vt $vt_flavours {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}

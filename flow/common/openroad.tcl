@@ -1,9 +1,13 @@
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/report.tcl
 
 set_thread_count $thread_count
 
 # The kit's SIMPLE libraries have timing groups on output pins.
 suppress_message STA 1212
+# The fast SIMPLE libraries split some XOR and half adder arcs by sense where
+# the slow ones do not. The slow corner is read first and sets the arcs.
+suppress_message STA 1111
 
 proc read_kit_lefs {macros} {
   global tech_lef cell_lefs macro_lefs
@@ -53,4 +57,14 @@ proc set_kit_dont_use {} {
   foreach pattern $dont_use_patterns {
     set_dont_use [get_lib_cells $pattern]
   }
+}
+
+# The flow times scan shift together with the functional paths. The scan
+# enable is left free, so that repair buffers its tree and the chains get
+# hold repair, which sign-off checks in shift mode. The enable switches only
+# between shift cycles of 10 ns, so its setup is left to the shift mode.
+proc read_flow_sdc {sdc scan_enable} {
+  read_sdc $sdc
+  unset_case_analysis [get_ports $scan_enable]
+  set_false_path -setup -from [get_ports $scan_enable]
 }

@@ -2,7 +2,7 @@ source flow/common/openroad.tcl
 source flow/slice/config.tcl
 set build_dir $::env(BUILD_DIR)
 
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 # The top routes over the partition on M7 only, so every layer that the
 # partition uses is blocked whole.

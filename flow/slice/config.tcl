@@ -10,13 +10,15 @@ set clock_period_ps 943
 set synth_delay_ps 670
 
 # FLOORPLAN
-# Utilization counts cells, taps and macros over the core. The placed design
-# may exceed the floorplan figure by the port and repair buffers.
+# The outline width is set by the top, where four partitions and three 8 um
+# channels fill the 480 um west of the notch. The height follows from the
+# utilization, which counts cells, taps and macros over the core. The placed
+# design may exceed the floorplan figure by the port and repair buffers.
+set outline_width 113.0
 set utilization 0.52
 set utilization_tolerance 0.03
 set core_margin 1.08
 set pin_channel 8.0
-set pair_gap 3.5
 set pair_orientations {MY R0}
 set macro_row_halo 1.08
 
@@ -40,3 +42,20 @@ set place_density 0.60
 # SCAN
 set scan_chain_count 4
 set scan_enable_port scan_en
+
+# CLOCK TREE
+# Clock buffers in the first Vt flavour. The root buffer drives the trunk
+# from the clock pin on the south edge.
+set clock_buffers {BUFx4 BUFx8 BUFx12}
+set clock_root_buffer BUFx12
+set clock_wire_length 50
+
+# TIMING REPAIR
+# Both corners are loaded from the clock tree on. The margins cover the gap
+# between the flow's wire estimates and extracted parasitics (hold lost about
+# 7 ps from global route to extraction), and the few picoseconds that hold
+# inside a partition loses in flat timing. The slew margin is in percent.
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 25
+set slew_margin 20

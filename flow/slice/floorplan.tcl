@@ -53,16 +53,11 @@ set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
 
 # CORE AND DIE
-# Two tiers of memories span the width, even columns in the north tier and odd
-# ones in the tier below, each tier in back-to-back pairs around a pin channel.
-set tier_size [expr {($column_count + 1) / 2}]
-set pair_count [expr {($tier_size + 1) / 2}]
-set pair_width [expr {2 * $macro_width + $pin_channel}]
-set core_width [snap_up [expr {$tier_size * $macro_width + $pair_count * $pin_channel \
-  + ($pair_count - 1) * $pair_gap}] $site_width]
+# The width is the outline's and the height gives the utilization.
+set die_width $outline_width
+set core_width [snap_down [expr {$die_width - 2 * $core_margin}] $site_width]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan \
@@ -78,6 +73,19 @@ set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 
 # COLUMN MEMORIES
+# Two tiers of memories span the width, even columns in the north tier and
+# odd ones in the tier below. Each tier is a row of back-to-back pairs around
+# a pin channel, spread evenly over the core with the first and last pairs
+# at its edges. One site on each side covers the snapping of the macros.
+set tier_size [expr {($column_count + 1) / 2}]
+set pair_count [expr {($tier_size + 1) / 2}]
+set pair_width [expr {2 * $macro_width + $pin_channel}]
+set pair_pitch [expr {($core_width - $pair_width - 2 * $site_width) / max(1, $pair_count - 1)}]
+if {$pair_pitch < $pair_width} {
+  error [format "%d memory pairs of %.2f um do not fit the %.2f um core" \
+    $pair_count $pair_width $core_width]
+}
+
 # The memory pins lie on M4 at the left edge, so a tier starts on the M4
 # track pitch to keep every pin on a track.
 set m4_pitch 0.048
@@ -85,16 +93,23 @@ set lower_tier_y [snap_down [expr {$core_top - 2 * $macro_height}] $m4_pitch]
 set tier_y [list [expr {$lower_tier_y + $macro_height}] $lower_tier_y]
 set band_bottom [expr {$lower_tier_y - $macro_row_halo}]
 
+set pair_lefts {}
+set pair_rights {}
+for {set pair 0} {$pair < $pair_count} {incr pair} {
+  set left [snap_down [expr {$core_left + $site_width + $pair * $pair_pitch}] $site_width]
+  lappend pair_lefts $left
+  lappend pair_rights [expr {[snap_up [expr {$left + $macro_width + $pin_channel}] $site_width] + $macro_width}]
+}
+
 for {set column 0} {$column < $column_count} {incr column} {
   set tier [expr {$column % 2}]
   set position [expr {$column / 2}]
   set pair [expr {$position / 2}]
   set side [expr {$position % 2}]
-  set pair_left [expr {$core_left + $pair * ($pair_width + $pair_gap)}]
   if {$side == 0} {
-    set x [snap_down $pair_left $site_width]
+    set x [lindex $pair_lefts $pair]
   } else {
-    set x [snap_up [expr {$pair_left + $macro_width + $pin_channel}] $site_width]
+    set x [expr {[lindex $pair_rights $pair] - $macro_width}]
   }
   set name [lindex $columns $column]
   place_macro -macro_name $name -location [list $x [lindex $tier_y $tier]] \
@@ -103,20 +118,24 @@ for {set column 0} {$column < $column_count} {incr column} {
 }
 
 # KEEP-OUTS
-# The pin channels carry the memories' wires and the gaps between pairs are
-# too narrow for useful rows, so neither gets cells.
+# Above the logic band only memories, pin channels and the gaps between pairs
+# remain. The channels carry the memories' wires and the gaps and edges are
+# too narrow for useful rows, so none of them gets cells.
 set keep_outs {}
+set free_left $core_left
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-  set pair_left [expr {$core_left + $pair * ($pair_width + $pair_gap)}]
-  lappend keep_outs [list [expr {$pair_left + $macro_width}] $band_bottom \
-    [expr {$pair_left + $macro_width + $pin_channel}] $core_top]
-  if {$pair < $pair_count - 1} {
-    lappend keep_outs [list [expr {$pair_left + $pair_width}] $band_bottom \
-      [expr {$pair_left + $pair_width + $pair_gap}] $core_top]
-  }
+  set left [lindex $pair_lefts $pair]
+  set right [lindex $pair_rights $pair]
+  lappend keep_outs [list $free_left $band_bottom $left $core_top]
+  lappend keep_outs [list [expr {$left + $macro_width}] $band_bottom [expr {$right - $macro_width}] $core_top]
+  set free_left $right
 }
+lappend keep_outs [list $free_left $band_bottom $core_right $core_top]
 foreach region $keep_outs {
-  create_blockage -region $region
+  lassign $region left bottom right top
+  if {$right - $left > 0.001} {
+    create_blockage -region $region
+  }
 }
 
 # ROWS AND TAPS
