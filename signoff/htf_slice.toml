@@ -22,6 +22,11 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["cand_data[17]", "cand_data[37]"]
+reason = "bit 4 of each candidate slot's column field; the field is 5 bits wide for up to 20 columns, and with 16 columns that bit is always 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
