@@ -21,6 +21,11 @@ set_case_analysis 0 [get_ports scan_en]
 # synchronizers in the reset path.
 set_case_analysis 0 [get_ports test_mode]
 
+# PARTITION CONSTANTS
+# Bit 4 of the column field of each candidate slot is zero at 16 columns.
+# The partition ties it low, so its timing view has no arc to these pins.
+set_case_analysis 0 [get_pins {u_slice*/cand_data[17] u_slice*/cand_data[37]}]
+
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]

@@ -51,6 +51,7 @@ colors = {
     "cell": "#3060c0",
     "scan_flop": "#20a040",
     "tap": "#c0c0e0",
+    "fill": "#e8e8f0",
     "M5": "#60c060",
     "M6": "#e0a020",
     "port": "#d02020",
@@ -69,6 +70,8 @@ for name, cell_name, x, y, orientation in placements:
         kind = "memory"
     elif cell_name.startswith("TAPCELL"):
         kind = "tap"
+    elif cell_name.startswith(("FILLER", "DECAP")):
+        kind = "fill"
     elif cell_name.startswith("SDF"):
         kind = "scan_flop"
     else:

@@ -24,6 +24,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "htf_slice"
+lef = "build/htf_slice/htf_slice.lef"
+gds = "build/htf_slice/final.gds"
+lib = { SS = "build/htf_slice/htf_slice_SS.lib", TT = "build/htf_slice/htf_slice_TT.lib", FF = "build/htf_slice/htf_slice_FF.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,6 +59,11 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the core reset pin around its synchronizer, so the tester drives the reset directly"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.cand_data[17]", "u_slice*.cand_data[37]"]
+reason = "bit 4 of the column field of each candidate slot is zero at 16 columns, so the partition ties it low and its view has no arc to it"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -60,36 +60,38 @@ foreach row [$block getRows] {
 # PARTITION ARRAY
 # Four columns of two partitions west of the notch. North copies are R0 and
 # south copies MX, so the ports of both rows face the spine between them.
+# The channels and the spine take what the partitions leave, with about
+# 2 um to the die edge and to the notch.
 set slice_master [[ord::get_db] findMaster htf_slice]
 set slice_w [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_h [ord::dbu_to_microns [$slice_master getHeight]]
-set channel 10.0
-set array_w [expr {4 * $slice_w + 3 * $channel}]
-if {$array_w > $west_w - 2 * $core_margin} {
-  error [format "four partitions of %.2f um and their channels need %.2f um, more than the %.2f um west of the notch" \
-    $slice_w $array_w $west_w]
+set edge_margin 2.0
+set column_pitch [expr {floor(($slice_w + ($west_w - 2 * $edge_margin - 4 * $slice_w) / 3) / 0.432) * 0.432}]
+set channel [expr {$column_pitch - $slice_w}]
+set max_channel 12.0
+if {$channel > $max_channel || $channel < 2.0} {
+  error [format "partitions of %.2f um leave channels of %.2f um, outside 2 to %.0f um" \
+    $slice_w $channel $max_channel]
 }
+set array_w [expr {3 * $column_pitch + $slice_w}]
+set array_x [snap [expr {($west_w - $array_w) / 2}] 0.432]
 
-# The spine gets 24 um where the partitions leave room for it. A taller
-# partition takes it down to 18 um, which still holds the station banks
-# and the buses between the macro halos.
-set core [$block getCoreArea]
-set core_y0 [ord::dbu_to_microns [$core yMin]]
-set core_h [ord::dbu_to_microns [$core dy]]
-set spine_h [expr {min(24.0, floor(($core_h - 2 * $slice_h) / 0.01) * 0.01)}]
-if {$spine_h < 18.0} {
+# The spine needs room for the station banks and the buses between the
+# macro halos.
+set min_spine 18.0
+set spine_h [expr {floor(($die_h - 2 * $edge_margin - 2 * $slice_h) / 0.27) * 0.27}]
+if {$spine_h < $min_spine} {
   error [format "two rows of partitions %.2f um high leave a spine of %.2f um" $slice_h $spine_h]
 }
-if {$spine_h < 24.0} {
-  puts [format "partitions of %.2f um leave a spine of %.2f um" $slice_h $spine_h]
-}
 set array_h [expr {2 * $slice_h + $spine_h}]
-set array_x [snap [expr {($west_w - $array_w) / 2}] 0.432]
-set array_y [expr {$core_y0 + floor(($core_h - $array_h) / 2 / 0.27) * 0.27}]
-set column_pitch [snap [expr {$slice_w + $channel}] 0.432]
+set core [$block getCoreArea]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set array_y [expr {$core_y0 + round((($die_h - $array_h) / 2 - $core_y0) / 0.27) * 0.27}]
 set spine_y0 [expr {$array_y + $slice_h}]
 set spine_y1 [expr {$spine_y0 + $spine_h}]
 set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
+puts [format "partition %.2f x %.2f um, channels %.2f um, spine %.2f um, array from (%.2f, %.2f) to (%.2f, %.2f)" \
+  $slice_w $slice_h $channel $spine_h $array_x $array_y [expr {$array_x + $array_w}] [expr {$array_y + $array_h}]]
 
 set slices {}
 foreach inst [$block getInsts] {

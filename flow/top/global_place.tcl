@@ -1,14 +1,11 @@
 source flow/common/openroad.tcl
+source flow/top/config.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_db $build_dir/3_pdn.odb
-read_kit_libs SS fakeram_256x64
-read_liberty $::env(SLICE_LIB)
-read_sdc constraints/htf_top_func.sdc
-# The flow leaves the test controls free, so that repair buffers the scan
-# enable to every flop and the shift paths are timed too. The sign-off modes
-# hold them by case analysis.
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_kit_libs SS [list $ram_macro]
+read_slice_libs SS
+read_top_sdc
 set_kit_rc
 set_kit_dont_use
 
@@ -198,7 +195,7 @@ place_bank hub_entry $members \
   [ord::microns_to_dbu $array_east] [ord::microns_to_dbu $ram_west] [ord::microns_to_dbu $spine_y0] 1
 
 # GLOBAL PLACEMENT
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density 0.60
 
 write_db $build_dir/4_global_place.odb

@@ -1,22 +1,19 @@
 source flow/common/openroad.tcl
+source flow/top/config.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
 read_db $build_dir/5_scan_stitch.odb
-read_kit_libs SS fakeram_256x64
-read_liberty $::env(SLICE_LIB)
-read_sdc constraints/htf_top_func.sdc
-# The flow leaves the test controls free, so that repair buffers the scan
-# enable to every flop and the shift paths are timed too. The sign-off modes
-# hold them by case analysis.
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_kit_libs SS [list $ram_macro]
+read_slice_libs SS
+read_top_sdc
 set_kit_rc
 set_kit_dont_use
 # Scan flops are in place by now, and repair may size them: a station flop
 # drives its hop alone.
 unset_dont_use [get_lib_cells SDFH*]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FAILING STAGES
 # Worst slack of each pair of register groups (names without bit indices),

@@ -1,28 +1,38 @@
-.PHONY: top-synth top-place top-image ci-top early-top
+.PHONY: top-synth top-place top-cts top-global-route top-route top-final top-gds top-signoff \
+  ci-top early-top flat-timing flat-timing-bad bus-plan
 
 # TOP
-# The partitions enter as the abstract written by the partition flow. Until
-# its timing views exist, the top times the partitions by a view made from
-# the abstract and the partition's port budgets.
+# The partitions enter as the abstract and the timing views by corner that
+# the partition flow writes. TOP_SLICE_LIB=$(TOP_BUILD)/htf_slice_budget.lib
+# times them by the partition's port budgets instead, for a start ahead of
+# the partition.
 TOP_BUILD ?= build/htf_top
 TOP_DESIGN := designs/htf_top.json
 TOP_RTL ?= $(call design_files,$(TOP_DESIGN))
 TOP_FUNC_SDC := constraints/htf_top_func.sdc
 TOP_SDC := $(TOP_FUNC_SDC) constraints/htf_top_shift.sdc
 TOP_SLICE_LEF ?= $(SLICE_BUILD)/htf_slice.lef
-TOP_SLICE_LIB ?= $(TOP_BUILD)/htf_slice_budget.lib
-TOP_COMMON := flow/common/kit.tcl flow/common/openroad.tcl
-TOP_ENV := BUILD_DIR=$(TOP_BUILD) THREADS=$(THREADS) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
-TOP_VIEWS = $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_SLICE_LIB ?= $(SLICE_BUILD)/htf_slice_%CORNER%.lib
+TOP_SLICE_LIBS = $(sort $(foreach corner,SS FF,$(subst %CORNER%,$(corner),$(TOP_SLICE_LIB))))
+TOP_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
+TOP_COMMON := flow/common/kit.tcl flow/common/openroad.tcl flow/common/report.tcl flow/top/config.tcl
+TOP_ENV := BUILD_DIR=$(TOP_BUILD) THREADS=$(THREADS) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
+  SLICE_GDS=$(TOP_SLICE_GDS)
+TOP_VIEWS = $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
 
 top-synth: $(TOP_BUILD)/synth.v
 top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+top-cts: $(TOP_BUILD)/7_cts.odb
+top-global-route: $(TOP_BUILD)/8_global_route.odb
+top-route: $(TOP_BUILD)/9_detail_route.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
+top-gds: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/htf_slice_budget.lib: $(TOP_SLICE_LEF) flow/top/slice_budget_lib.tcl
 	$(call run_stage,SLICE_LEF=$(TOP_SLICE_LEF) OUT_LIB=$@ $(OPENROAD) -exit flow/top/slice_budget_lib.tcl,$(TOP_BUILD)/logs/0_slice_budget.log)
 
 $(TOP_BUILD)/synth.stamp: FORCE
-	@$(STAMP) $@ $(TOP_RTL) flow/top/synth.tcl $(TOP_COMMON) -- "rtl $(TOP_RTL)"
+	@$(STAMP) $@ $(TOP_RTL) flow/top/synth.tcl flow/common/kit.tcl -- "rtl $(TOP_RTL)"
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	$(call run_stage,$(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/top/synth.tcl,$(TOP_BUILD)/logs/1_synth.log)
 	@grep -E "cells$$|Chip area" $(TOP_BUILD)/synth_stat.txt | tail -2
@@ -42,7 +52,7 @@ $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/pdn.stamp
 	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/pdn.tcl,$(TOP_BUILD)/logs/3_pdn.log)
 
-$(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_SLICE_LIB) FORCE
+$(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/3_pdn.odb $(TOP_SLICE_LIBS) FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS) flow/top/global_place.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
 $(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/global_place.stamp
 	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/global_place.tcl,$(TOP_BUILD)/logs/4_global_place.log)
@@ -52,19 +62,92 @@ $(TOP_BUILD)/scan_stitch.stamp: $(TOP_BUILD)/4_global_place.odb FORCE
 $(TOP_BUILD)/5_scan_stitch.odb: $(TOP_BUILD)/scan_stitch.stamp
 	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/scan_stitch.tcl,$(TOP_BUILD)/logs/5_scan_stitch.log)
 
-$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/5_scan_stitch.odb $(TOP_SLICE_LIB) FORCE
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/5_scan_stitch.odb $(TOP_SLICE_LIBS) FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/5_scan_stitch.odb $(TOP_VIEWS) flow/top/place.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
 $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.def &: $(TOP_BUILD)/place.stamp
 	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/place.tcl,$(TOP_BUILD)/logs/6_place.log)
 	@cat $(TOP_BUILD)/reports/place_summary.txt
 	@head -12 $(TOP_BUILD)/reports/place_stages_before_repair.txt
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/top/picture.py
-	SLICE_LEF=$(TOP_SLICE_LEF) $(KLAYOUT_PYTHON) flow/top/picture.py $< $@
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/placed.odb $(TOP_VIEWS) flow/top/cts.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/cts.tcl,$(TOP_BUILD)/logs/7_cts.log)
+	@cat $(TOP_BUILD)/reports/cts_summary.txt
+
+$(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/7_cts.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/7_cts.odb $(TOP_VIEWS) flow/top/global_route.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/global_route.stamp
+	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/global_route.tcl,$(TOP_BUILD)/logs/8_global_route.log)
+	@cat $(TOP_BUILD)/reports/global_route_summary.txt
+
+# The detailed router runs on more threads than the other stages.
+$(TOP_BUILD)/detail_route.stamp: $(TOP_BUILD)/8_global_route.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/8_global_route.odb flow/top/detail_route.tcl $(TOP_COMMON)
+$(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/detail_route.stamp
+	$(call run_stage,BUILD_DIR=$(TOP_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -exit flow/top/detail_route.tcl,$(TOP_BUILD)/logs/9_detail_route.log)
+	@cat $(TOP_BUILD)/reports/detail_route_summary.txt
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/9_detail_route.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb $(TOP_VIEWS) flow/top/finish.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.stamp
+	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/finish.tcl,$(TOP_BUILD)/logs/10_final.log)
+	@cat $(TOP_BUILD)/reports/final_summary.txt
+
+# The kit's memories have no layout, so their cells stay empty. The
+# partition's cell comes from its own GDS.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_SLICE_GDS) flow/common/stream_gds.py
+	$(call run_stage,$(KLAYOUT_PYTHON) flow/common/stream_gds.py $< $(TOP_BUILD)/final_stream.txt \
+	  $(KIT_LAYOUT_TECH) $@ htf_top 'fake.*',$(TOP_BUILD)/logs/11_gds.log)
+
+# PICTURES
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.py
+	$(call run_stage,SLICE_LEF=$(TOP_SLICE_LEF) $(KLAYOUT_PYTHON) flow/top/picture.py $< $@,$(TOP_BUILD)/logs/image_$*.log)
+
+# SIGN-OFF
+# The partition's run comes first, since the top's check of the levels reads it.
+top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v
+	signoff run signoff/htf_top.toml --out build/signoff/htf_top -j $(THREADS)
+
+# FLAT TIMING
+# Both levels' netlists with their extracted parasitics in one session for
+# each mode and corner. Sign-off's extraction is taken where it exists.
+STA ?= sta -no_init -no_splash -threads $(THREADS)
+FLAT_BUILD := build/flat
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_INPUTS = $(TOP_BUILD)/final.spef $(SLICE_BUILD)/final.spef
+FLAT_TIMING = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3) FLAT_CASE=$(4) \
+  $(STA) -exit scripts/flat_timing.tcl
+
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  $(call FLAT_TIMING,$$mode,$$corner,$(FLAT_BUILD)/$$run.rpt,) > $(FLAT_BUILD)/$$run.log 2>&1 || failed=1; \
+	  grep -E "^(func|shift) |^FAIL|^Error" $(FLAT_BUILD)/$$run.log || { echo "$$run: no result"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The check must fail on a clock period tightened below what the layout meets.
+flat-timing-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD)
+	@if $(call FLAT_TIMING,func,SS,$(FLAT_BUILD)/bad.rpt,tests/cases/flat_tight_clock.sdc) > $(FLAT_BUILD)/bad.log 2>&1; then \
+	  echo "flat timing passed a clock of 800 ps"; exit 1; \
+	elif grep -q "FAIL: negative slack" $(FLAT_BUILD)/bad.log; then \
+	  echo "flat timing failed as expected: $$(grep '^func' $(FLAT_BUILD)/bad.log)"; \
+	else \
+	  tail -5 $(FLAT_BUILD)/bad.log; echo "flat timing failed for another reason"; exit 1; \
+	fi
+
+# BUS PLAN
+# The table of stations in the bus plan is generated from the routed top.
+bus-plan: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef scripts/bus_plan.tcl
+	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit scripts/bus_plan.tcl,$(TOP_BUILD)/logs/bus_plan.log)
 
 # TOP CHECKS
 TOP_CHECK = CHECK=$(1) CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_MACROS=fakeram_256x64 \
-  CHECK_LIBS=$(TOP_SLICE_LIB) $(2) $(OPENROAD) -exit flow/common/check.tcl
+  CHECK_LIBS=$(subst %CORNER%,SS,$(TOP_SLICE_LIB)) $(2) $(OPENROAD) -exit flow/common/check.tcl
 
 early-top: $(TOP_BUILD)/placed.odb
 	signoff run signoff/htf_top.toml --early $<

@@ -1,0 +1,66 @@
+set design htf_top
+set ram_macro fakeram_256x64
+set clock_port clk
+set scan_enable_port scan_en
+set test_mode_port test_mode
+
+# ROUTING
+# Signals to M7, the top's last layer over the partitions. M8 and M9 carry
+# power only.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# CLOCK TREE
+# Clock buffers in the first Vt flavour. The trunk and spine buffers are
+# placed by the flow, the trees of the top's registers by the tree builder.
+# The balancing buffers take about 20 ps each at SS.
+set clock_buffers {BUFx4 BUFx8 BUFx12}
+set trunk_buffer BUFx12
+set delay_buffer BUFx4
+set delay_buffer_ps 20.0
+
+# TIMING REPAIR
+# Both corners are loaded from the clock tree on. The margins cover the gap
+# between the flow's wire estimates and extracted parasitics.
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 15
+
+# Partition timing views by corner, or the budget view until they exist
+proc read_slice_libs {corners} {
+  foreach corner $corners {
+    set corner_option {}
+    if {[llength $corners] > 1} {
+      set corner_option [list -corner $corner]
+    }
+    set lib [string map [list %CORNER% $corner] $::env(SLICE_LIB)]
+    read_liberty {*}$corner_option $lib
+  }
+}
+
+# The flow leaves the test controls free, so that repair buffers the scan
+# enable to every flop and the shift paths are timed too. The sign-off
+# modes hold them by case analysis.
+proc read_top_sdc {} {
+  read_flow_sdc constraints/htf_top_func.sdc $::scan_enable_port
+  unset_case_analysis [get_ports $::test_mode_port]
+}
+
+# Clock pin to register latency of the partition at a corner, the mean of
+# the earliest and latest rising arrival that its timing view gives.
+proc slice_clock_latency {corner} {
+  set lib [string map [list %CORNER% $corner] $::env(SLICE_LIB)]
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> time]} {
+      error "$lib gives no $type"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}

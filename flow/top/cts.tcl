@@ -1,0 +1,444 @@
+source flow/common/openroad.tcl
+source flow/top/config.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+
+read_db $build_dir/placed.odb
+read_kit_libs $repair_corners [list $ram_macro]
+read_slice_libs $repair_corners
+read_top_sdc
+set_kit_rc
+set_kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# FLOORPLAN AS PLACED
+set clock_net [[$block findBTerm $clock_port] getNet]
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
+set slices {}
+set rams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    htf_slice { lappend slices $inst }
+    fakeram_256x64 { lappend rams $inst }
+  }
+}
+set spine_y0 0
+set spine_y1 1e9
+foreach inst $slices {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_y0 [expr {max($spine_y0, [microns [$box yMax]])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [microns [$box yMin]])}]
+  }
+}
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
+
+# Clock pin of each column pair, keyed by its x position
+set pair_pins {}
+foreach inst $slices {
+  set iterm [$inst findITerm $clock_port]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict lappend pair_pins $x $iterm
+}
+if {[dict size $pair_pins] != 4} {
+  error "expected four column pairs with their clock pins in line, found [dict size $pair_pins]"
+}
+
+# SINKS LEFT OUT OF THE TREE BUILDER
+# The partitions' clock pins hang on the spine buffers below. The stub-buffer
+# memories join the register tree once it is built, since the builder would
+# give them a macro tree of their own, clocked well ahead of the registers.
+foreach inst [concat $slices $rams] {
+  [$inst findITerm $clock_port] disconnect
+}
+
+# TRUNK
+# From the clk pin on the south edge up the central channel to the middle
+# of the spine, where the branch to the partitions and the branch to the
+# top's registers part. Every net of the trunk and the two branches keeps
+# the sinks given here: the tree builder would buffer each of them again,
+# so its buffers on them are taken out after it has run.
+set hand_sinks {}
+
+proc place_buffer {name cell x y input_net} {
+  global block db hand_sinks
+  set master [$db findMaster [cell_name $cell]]
+  set inst [odb::dbInst_create $block $master $name]
+  set row_h 270
+  set site_w 54
+  $inst setLocation [expr {[dbu $x] / $site_w * $site_w}] [expr {[dbu $y] / $row_h * $row_h}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  dict lappend hand_sinks [$input_net getName] [list $name A]
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+set trunk_net [place_buffer clk_trunk_root $trunk_buffer $pin_x 2.0 $clock_net]
+set trunk_net [place_buffer clk_trunk_channel $trunk_buffer $pin_x [expr {$spine_y0 / 2}] $trunk_net]
+set spine_net [place_buffer clk_spine $trunk_buffer $pin_x $spine_mid $trunk_net]
+
+# PARTITION BRANCH
+# West and east along the spine to one buffer for each column pair, which
+# drives the clock pins of both its partitions. The branches to the pairs
+# are of equal length, so all eight partitions are clocked together.
+set slice_net [place_buffer clk_slices $trunk_buffer [expr {$pin_x - 4.0}] $spine_mid $spine_net]
+set pair_xs [lsort -integer [dict keys $pair_pins]]
+foreach side {west east} pairs [list [lrange $pair_xs 0 1] [lrange $pair_xs 2 3]] {
+  set side_x [microns [expr {([lindex $pairs 0] + [lindex $pairs 1]) / 2}]]
+  set side_net [place_buffer clk_spine_$side $trunk_buffer $side_x $spine_mid $slice_net]
+  foreach x $pairs {
+    set pair [lsearch $pair_xs $x]
+    set pair_net [place_buffer clk_pair_$pair $trunk_buffer [microns $x] $spine_mid $side_net]
+    foreach iterm [dict get $pair_pins $x] {
+      $iterm connect $pair_net
+      dict lappend hand_sinks [$pair_net getName] [list [[$iterm getInst] getName] $clock_port]
+    }
+  }
+}
+
+# REGISTER BRANCH
+# One tap for each group of the top's registers: the stub input and the
+# precompute at the west end of the spine, the station banks at each column
+# pair and at the middle of the spine, and the hub. Each register and clock
+# gate goes to the nearest tap, and the tree builder spreads each group from
+# its tap, so no tree spans the die.
+set register_net [place_buffer clk_registers $trunk_buffer [expr {$pin_x + 4.0}] $spine_mid $spine_net]
+
+set array_x0 1e9
+set array_x1 0
+foreach inst $slices {
+  set box [$inst getBBox]
+  set array_x0 [expr {min($array_x0, [microns [$box xMin]])}]
+  set array_x1 [expr {max($array_x1, [microns [$box xMax]])}]
+}
+set group_points [dict create west [list $array_x0 $spine_mid] middle [list $pin_x $spine_mid]]
+foreach x $pair_xs {
+  dict set group_points pair_[lsearch $pair_xs $x] [list [microns $x] $spine_mid]
+}
+dict set group_points hub [list [expr {$array_x1 + 80.0}] $spine_mid]
+
+set group_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] eq "clk_trunk_root"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] -> x y
+  set x [microns $x]
+  set y [microns $y]
+  set nearest ""
+  set nearest_distance 1e9
+  dict for {group point} $group_points {
+    lassign $point group_x group_y
+    set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {($x > $array_x1) != ($group eq "hub")} {
+      continue
+    }
+    if {$distance < $nearest_distance} {
+      set nearest $group
+      set nearest_distance $distance
+    }
+  }
+  dict lappend group_sinks $nearest $iterm
+}
+
+# The register branch runs along the spine with one buffer at the middle
+# of each half, and a third at the hub's entry for the hub's tap.
+set half_x [dict create west [expr {($array_x0 + $pin_x) / 2}] east [expr {($pin_x + $array_x1) / 2}]]
+set branch_nets [dict create middle $register_net]
+dict for {side x} $half_x {
+  dict set branch_nets $side [place_buffer clk_registers_$side $trunk_buffer $x $spine_mid $register_net]
+}
+dict set branch_nets hub [place_buffer clk_registers_hub $trunk_buffer $array_x1 $spine_mid [dict get $branch_nets east]]
+
+set group_members {}
+dict for {group sinks} $group_sinks {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] -> x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set count [llength $sinks]
+  set tap_x [expr {$sum_x / $count}]
+  set tap_y [expr {$sum_y / $count}]
+  if {$group in {hub middle}} {
+    set branch $group
+  } elseif {$tap_x < $pin_x} {
+    set branch west
+  } else {
+    set branch east
+  }
+  set tap_net [place_buffer clk_tap_$group $trunk_buffer $tap_x $tap_y [dict get $branch_nets $branch]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+    dict lappend group_members $group [[$iterm getInst] getName]
+  }
+  puts [format "tap %s: %d sinks around (%.1f, %.1f)" $group $count $tap_x $tap_y]
+}
+
+# TREES OF THE TAPS
+set buffers {}
+foreach buffer $clock_buffers {
+  lappend buffers [cell_name $buffer]
+}
+# With two corners loaded, the builder finds no layout for its dummy load
+# cells (CTS-0118), so the tree is balanced without them.
+clock_tree_synthesis -buf_list $buffers -root_buf [cell_name $trunk_buffer] \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The trunk and the branches get their own sinks back, and the buffers that
+# the builder put on them are removed.
+dict for {net_name sinks} $hand_sinks {
+  set net [$block findNet $net_name]
+  foreach sink $sinks {
+    lassign $sink inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend idle $inst
+    }
+  }
+  if {![llength $idle]} {
+    break
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "tree builder buffers taken off the trunk and branches: $removed"
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/cts_skew_before_balance.txt
+
+# MEMORIES ON THE REGISTER TREE
+# Each memory gets a buffer of its own at its clock pin, fed from the input
+# of the nearest ungated leaf buffer of the register tree, so that it is
+# clocked with the flops around it.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A leaf buffer drives flops, and only buffers lie between it and a tap
+proc ungated_leaf {inst} {
+  global register_net
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst findITerm A] eq "NULL"} {
+    return 0
+  }
+  set flops 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {!$flops} {
+    return 0
+  }
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && $net ne $register_net} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && [ungated_leaf $inst]} {
+    lappend leaf_buffers $inst
+  }
+}
+foreach ram $rams {
+  set pin [$ram findITerm $clock_port]
+  lassign [$pin getAvgXY] -> ram_x ram_y
+  set best ""
+  set best_distance 1e12
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  regexp {g_memory\\?\[(\d+)} [$ram getName] -> index
+  set ram_net [place_buffer clk_ram_$index $delay_buffer [expr {[microns $ram_x] - 2.0}] [microns $ram_y] \
+    [[$best findITerm A] getNet]]
+  $pin connect $ram_net
+  puts [format "%s clocked beside %s, %.1f um away" [$ram getName] [$best getName] [microns $best_distance]]
+}
+
+# BALANCE
+# The taps' trees differ in depth, so the shallower ones get delay buffers
+# ahead of their taps. A partition's registers are clocked its own insertion
+# delay after its clock pin, and the top's registers are brought to the
+# same time by buffers ahead of the register branch, or ahead of the
+# partition branch when the top's registers are the later ones. Both are
+# judged at SS.
+set ::clock_tree_built 1
+read_top_sdc
+estimate_parasitics -placement
+
+# A new buffer beside the named one drives it from the net it was on.
+proc insert_ahead {name cell new_name} {
+  global block
+  set iterm [[$block findInst $name] findITerm A]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  $iterm connect [place_buffer $new_name $cell [microns $x] [microns $y] $net]
+}
+
+# Mean clock arrival of each tap's registers at a corner, in ps
+proc group_arrivals {corner} {
+  global group_members clock_port
+  set latencies [dict get [::clock_arrival::latencies] $clock_port]
+  set by_inst {}
+  dict for {pin corners} $latencies {
+    set inst_name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    dict set by_inst $inst_name [dict get $corners $corner]
+  }
+  set arrivals {}
+  dict for {group members} $group_members {
+    set times {}
+    foreach name $members {
+      if {[dict exists $by_inst $name]} {
+        lappend times [dict get $by_inst $name]
+      }
+    }
+    if {![llength $times]} {
+      error "no clock arrival at the registers of tap $group"
+    }
+    dict set arrivals $group [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  return $arrivals
+}
+
+# Mean register arrival of the top less that of the partitions, in ps
+proc clock_offset {corner} {
+  global slices clock_port
+  set register_mean [mean_clock_arrival $clock_port $corner]
+  set pins {}
+  foreach inst $slices {
+    set pin [get_pins [$inst getName]/$clock_port]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock_port $corner]
+    lappend pins [sta::time_sta_ui $arrival]
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+  return [expr {$register_mean - $pin_mean - [slice_clock_latency $corner]}]
+}
+
+# Each round adds to every group that is behind the latest as many delay
+# buffers as its lag holds, so the latest group is never touched.
+set delays 0
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [group_arrivals SS]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+  dict for {group arrival} $arrivals {
+    set count [expr {round(($latest - $arrival) / $delay_buffer_ps)}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_ahead clk_tap_$group $delay_buffer clk_tap_delay_${group}_[incr delays]
+      incr added
+    }
+  }
+  puts [format "round %d: latest tap at %.1f ps, %d delay buffers" $round $latest $added]
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set arrivals [group_arrivals SS]
+set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+puts [format "tap groups at SS within %.1f ps: %s" $spread $arrivals]
+
+for {set round 1} {$round <= 3} {incr round} {
+  set offset [clock_offset SS]
+  set count [expr {round(abs($offset) / $delay_buffer_ps)}]
+  puts [format "partition registers %.1f ps later than the top's, %d delay buffers" [expr {-$offset}] $count]
+  if {!$count} {
+    break
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    if {$offset < 0} {
+      insert_ahead clk_registers $delay_buffer clk_register_delay_[incr delays]
+    } else {
+      insert_ahead clk_slices $delay_buffer clk_slice_delay_[incr delays]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set channel [open $report_dir/cts_clock.txt w]
+foreach corner $repair_corners {
+  puts $channel [format "%s: mean clock arrival at the registers %.1f ps, partition registers %.1f ps later than the top's" \
+    $corner [mean_clock_arrival $clock_port $corner] [expr {-[clock_offset $corner]}]]
+}
+close $channel
+
+# REPAIR AT BOTH CORNERS
+# The SDC was read again with the tree built, so the port delays count from
+# the mean clock arrival at the registers.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+
+# CLOCK TREE TIMING
+estimate_parasitics -placement
+report_clock_skew -digits 1 >> $report_dir/cts_clock.txt
+report_clock_latency -digits 1 >> $report_dir/cts_clock.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $report_dir/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.txt
+write_stage_summary $report_dir/cts_summary.txt "clock tree, repaired, estimated wires"
+
+write_db $build_dir/7_cts.odb

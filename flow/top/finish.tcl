@@ -1,0 +1,43 @@
+source flow/common/openroad.tcl
+source flow/top/config.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+
+read_db $build_dir/9_detail_route.odb
+read_kit_libs $repair_corners [list $ram_macro]
+read_slice_libs $repair_corners
+set ::clock_tree_built 1
+read_top_sdc
+
+# FINAL DATABASE
+# Written before extraction, which drops the router's patches.
+global_connect
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# LEF and GDS files for streaming: the kit's, and the partition's own
+set channel [open $build_dir/final_stream.txt w]
+puts $channel "lef $tech_lef"
+foreach lef [concat $cell_lefs [dict get $macro_lefs $ram_macro] $::env(SLICE_LEF)] {
+  puts $channel "lef $lef"
+}
+foreach gds [concat $cell_gds $::env(SLICE_GDS)] {
+  puts $channel "gds $gds"
+}
+close $channel
+
+# PARASITICS
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+
+# FINAL TIMING
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $report_dir/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+report_clock_skew -digits 1 > $report_dir/final_clock.txt
+write_stage_summary $report_dir/final_summary.txt "detailed route, extracted parasitics"
