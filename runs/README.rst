@@ -53,5 +53,28 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - not run
      - 3,977
      - 22,043
+   * - r04
+     - htf_slice
+     - bec9714
+     - final, extracted
+     - +18.5
+     - 0
+     - +16.7
+     - 0
+     - 0 markers
+     - 4,659
+     - 33,522
+   * - r05
+     - htf_top
+     - 7fb6426
+     - detailed route
+     - +9.3 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 0 markers
+     - 4,037
+     - 26,378
 
-Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``.
+Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
+``r04_slice_final.rst``, ``r05_top_route.rst``.

@@ -70,3 +70,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after global placement; the RTL ties scan_out[8] low and runs scan_in[0..7] straight to the partitions"
+
+# Each partition draws its own power through the top grid: the figure is the
+# partition's power at the sustained workload (run r04).
+[power]
+macro_mw.htf_slice = 76.1
