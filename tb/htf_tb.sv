@@ -21,7 +21,7 @@ module htf_tb;
   // BENCH LIMITS
   localparam int CORE_RESET_MINIMUM = 48;
   localparam int APB_RESET_MINIMUM = 4;
-  localparam int RESET_GRACE = 4;            // clk cycles for the reset synchronizer to act
+  localparam int RESET_GRACE = 5;            // clk edges until the reset reaches the track output
   localparam int APB_GRACE = 4;              // pclk cycles for the same in the APB domain
   localparam int APB_TIMEOUT = 200;          // pclk cycles
   localparam int SETTLE_PCLK = 8;            // pclk cycles after a core reset before a transfer must be served
@@ -113,6 +113,7 @@ module htf_tb;
 
   logic [64:0] schedule [$];                 // bit 64 is valid
   int    next_tag = 0;
+  int    tags_taken = 0;
 
   framing_model framing = new();
 
@@ -397,10 +398,14 @@ module htf_tb;
     schedule.push_back({1'b1, word});
   endfunction
 
+  // Every second tag is the complement of the one before, so that each tag
+  // bit is seen at both values in every run
   function automatic int take_tag();
     int tag;
     tag = next_tag;
-    next_tag = (next_tag + 1) & 'hfff;
+    tags_taken++;
+    if (tags_taken % 2 == 1) next_tag = ~tag & 'hfff;
+    else next_tag = $urandom_range(4095, 0);
     return tag;
   endfunction
 
@@ -1388,6 +1393,663 @@ module htf_tb;
              overflows, truncations, ties, row_ties);
   endtask
 
+  // SPARSE EVENTS WITH CHOSEN FEATURES
+  // Each event holds a few features placed in chosen Hough cells, and is kept
+  // only when the model gives it at most eight surviving candidates, so that
+  // every candidate and every candidate too many shows in the records.
+  typedef enum int {FEATURE_LINE, FEATURE_EDGE, FEATURE_TIE, FEATURE_WRAP, FEATURE_ROW} feature_kind_t;
+
+  typedef struct {
+    feature_kind_t kind;
+    int slice;
+    int column;
+    int row;
+    int zbin;
+    int layer;                               // FEATURE_WRAP: the layer voted out of range
+    int tie_column;                          // FEATURE_TIE: the earlier cell of the tie
+    int tie_row;
+    int candidates;                          // FEATURE_ROW: candidates in the slice row
+    int direction;                           // FEATURE_TIE: 0 left, 1 above, 2 above left, 3 above right
+    bit later_higher;                        // FEATURE_TIE: the later cell is higher, not equal
+  } feature_t;
+
+  localparam int TIE_STEP_COLUMN [4] = '{-1, 0, -1, 1};
+  localparam int TIE_STEP_ROW [4] = '{0, -1, -1, -1};
+
+  int    wrap_deck [$];                      // slice * COLUMNS + column
+  int    tie_deck [$];                       // (direction * COLUMNS + column) * ZBINS + zbin
+  int    higher_deck [$];                    // column * ZBINS + zbin of the lower cell
+  int    bundle_deck [$];                    // lower z-bin of a pair
+  int    row_deck [$];
+  int    zbin_deck [$];
+  int    dense_features [5];                 // by feature kind
+  int    dense_ties [4];
+  int    dense_higher;
+  bit    dense_higher_cells [COLUMNS * ZBINS];
+  int    dense_bundles;
+  int    dense_rows [4];
+  bit    dense_wrapped [SLICES * COLUMNS];
+  int    dense_thresholds [9];
+
+  function automatic int draw(ref int deck [$], input int size);
+    int order [$];
+    if (deck.size() == 0) begin
+      for (int index = 0; index < size; index++) order.push_back(index);
+      order.shuffle();
+      deck = order;
+    end
+    return deck.pop_front();
+  endfunction
+
+  // Slice columns without an out-of-range vote under a track come first
+  function automatic int draw_wrap();
+    int order [$];
+    if (wrap_deck.size() == 0) begin
+      foreach (dense_wrapped[index]) if (!dense_wrapped[index]) order.push_back(index);
+      if (order.size() == 0) foreach (dense_wrapped[index]) order.push_back(index);
+      order.shuffle();
+      wrap_deck = order;
+    end
+    return wrap_deck.pop_front();
+  endfunction
+
+  function automatic int z_in_bin(int zbin);
+    return zbin * 512 - 2048 + $urandom_range(511, 0);
+  endfunction
+
+  // A set of count layers that holds the seed layers
+  function automatic int layer_set(int count, int seed_mask, int excluded);
+    int layers;
+    layers = seed_mask & ~excluded;
+    while (popcount(layers) < count) layers |= (1 << $urandom_range(7, 0)) & ~excluded;
+    return layers;
+  endfunction
+
+  // Count of a cell that passes the threshold and holds the seed layers
+  function automatic int qualifying_count(settings_t settings, int most);
+    int least;
+    least = settings.threshold;
+    if (least < popcount(settings.seed_mask)) least = popcount(settings.seed_mask);
+    if (least < 1) least = 1;
+    if (least > most) return -1;
+    return $urandom_range(most, least);
+  endfunction
+
+  // A stub of the layer whose vote in (slice, column) lands in the row; the
+  // radius code is drawn from its range, then from all codes, until the phi
+  // it needs is in range
+  function automatic bit aim_stub(int slice, int column, int row, int zbin, int layer, bit two_strip,
+                                  int radius_low, int radius_high, ref logic [63:0] stubs [$]);
+    int radius_code;
+    int phi;
+    int z;
+    vote_t vote;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      radius_code = attempt < 16 ? $urandom_range(radius_high, radius_low) : $urandom_range(63, 0);
+      vote = '{phi: 0, slope: slope_of(radius_code), impact: impact_of(radius_code), zbin: 0, layer: layer,
+               two_strip: 0};
+      phi = row * 1024 + $urandom_range(1023, 0) - hough_sum(vote, slice, column);
+      if (phi >= 0 && phi <= 65535) begin
+        z = two_strip ? $urandom_range(4095, 0) - 2048 : z_in_bin(zbin);
+        stubs.push_back(stub_word(layer, radius_code, phi, z, two_strip, random_reserved()));
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The stubs of a track take radius codes from separate parts of the range,
+  // so that their votes part quickly around the cell and leave few chance
+  // coincidences above the threshold
+  function automatic bit aim_track(int slice, int column, int row, int zbin, int layers, int two_strip_layers,
+                                   ref logic [63:0] stubs [$]);
+    int parts [$];
+    int part;
+    int width;
+    parts.delete();                          // cleared as in features_hold
+    for (int index = 0; index < popcount(layers); index++) parts.push_back(index);
+    parts.shuffle();
+    width = 64 / parts.size();
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (((layers >> layer) & 1) == 0) continue;
+      part = parts.pop_front();
+      if (!aim_stub(slice, column, row, zbin, layer, (two_strip_layers >> layer) & 1, part * width,
+                    part * width + width - 1, stubs))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // A stub whose sum in (slice, column) is one period of 65536 below or above
+  // the range, so that the column must drop it. Returns the row that its low
+  // sum bits name.
+  function automatic bit wrap_stub(int slice, int column, int zbin, int layer, output int row,
+                                   ref logic [63:0] stubs [$]);
+    int radius_code;
+    int term;
+    int low;
+    int high;
+    int sum;
+    vote_t vote;
+    row = -1;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      radius_code = $urandom_range(63, 0);
+      vote = '{phi: 0, slope: slope_of(radius_code), impact: impact_of(radius_code), zbin: 0, layer: layer,
+               two_strip: 0};
+      term = hough_sum(vote, slice, column);
+      if ($urandom_range(1, 0) == 1) begin
+        low = term > 65536 ? term : 65536;
+        high = term + 65535;
+      end else begin
+        low = term;
+        high = term + 65535 < -1 ? term + 65535 : -1;
+      end
+      if (low > high) continue;
+      sum = low + $urandom_range(high - low, 0);
+      row = (sum >>> 10) & 63;
+      stubs.push_back(stub_word(layer, radius_code, sum - term, z_in_bin(zbin), 0, random_reserved()));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Stubs of one radius and phi in one z-bin draw the same line through the
+  // Hough array of every slice, a row step of 0.56 to 0.98 per column for
+  // radius codes 0 to 9, so each slice holds one chain of equal cells
+  function automatic int line_slices(int radius_code, int phi);
+    vote_t vote;
+    int sum;
+    int slices;
+    bit in_range;
+    vote = '{phi: phi, slope: slope_of(radius_code), impact: impact_of(radius_code), zbin: 0, layer: 0,
+             two_strip: 0};
+    slices = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      in_range = 0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        sum = hough_sum(vote, slice, column);
+        if (sum >= 0 && sum < 65536) in_range = 1;
+      end
+      slices += in_range;
+    end
+    return slices;
+  endfunction
+
+  function automatic event_data event_of(logic [63:0] stubs [$]);
+    event_data data;
+    data = new();
+    foreach (stubs[index]) data.stubs.push_back(vote_of(stubs[index]));
+    return data;
+  endfunction
+
+  function automatic hough_slice slice_of(logic [63:0] stubs [$], int slice);
+    hough_slice model;
+    model = new(slice);
+    foreach (stubs[index]) model.vote(vote_of(stubs[index]));
+    return model;
+  endfunction
+
+  // The named neighbour keeps the cell from being a local maximum, and every
+  // other neighbour would let it stand
+  function automatic bit blocked_only_by(hough_slice model, int column, int row, int zbin, int other_column,
+                                         int other_row);
+    int count;
+    int neighbour;
+    bit earlier;
+    bit blocks;
+    count = model.count_at(column, row, zbin);
+    for (int row_step = -1; row_step <= 1; row_step++) begin
+      for (int column_step = -1; column_step <= 1; column_step++) begin
+        if (row_step == 0 && column_step == 0) continue;
+        neighbour = model.count_at(column + column_step, row + row_step, zbin);
+        earlier = row_step < 0 || (row_step == 0 && column_step < 0);
+        blocks = earlier ? count <= neighbour : count < neighbour;
+        if (column + column_step == other_column && row + row_step == other_row) begin
+          if (!blocks) return 0;
+        end else if (blocks) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit in_table(event_result result, int slice, int column, int row, int zbin);
+    foreach (result.table_entries[index])
+      if (result.table_entries[index].slice == slice && result.table_entries[index].column == column &&
+          result.table_entries[index].row == row && result.table_entries[index].zbin == zbin)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit qualified(hough_slice model, settings_t settings, int column, int row, int zbin);
+    int mask;
+    mask = model.hough_cell[column][row][zbin];
+    return popcount(mask) >= settings.threshold && (mask & settings.seed_mask) == settings.seed_mask;
+  endfunction
+
+  // At most eight survivors, and every feature still shows what it was placed for
+  function automatic bit features_hold(logic [63:0] stubs [$], feature_t features [$], settings_t settings,
+                                       output int survivors);
+    event_result result;
+    hough_slice models [SLICES];
+    feature_t feature;
+    record_t record;
+    bit found;
+    survivors = 0;
+
+    // The simulator was seen to keep the handles of this local array from
+    // the last call, so they are cleared here
+    foreach (models[slice]) models[slice] = null;
+    result = evaluate(event_of(stubs), settings);
+    if (result.overflow) return 0;
+    survivors = result.table_entries.size();
+    foreach (features[index]) begin
+      feature = features[index];
+      if (feature.kind == FEATURE_LINE || feature.kind == FEATURE_EDGE) continue;
+      if (models[feature.slice] == null) models[feature.slice] = slice_of(stubs, feature.slice);
+      case (feature.kind)
+        FEATURE_TIE: begin
+          if (feature.later_higher) begin
+            if (!qualified(models[feature.slice], settings, feature.tie_column, feature.tie_row, feature.zbin) ||
+                !blocked_only_by(models[feature.slice], feature.tie_column, feature.tie_row, feature.zbin,
+                                 feature.column, feature.row) ||
+                !in_table(result, feature.slice, feature.column, feature.row, feature.zbin))
+              return 0;
+          end else begin
+            if (!qualified(models[feature.slice], settings, feature.column, feature.row, feature.zbin) ||
+                !blocked_only_by(models[feature.slice], feature.column, feature.row, feature.zbin,
+                                 feature.tie_column, feature.tie_row) ||
+                models[feature.slice].count_at(feature.column, feature.row, feature.zbin) !=
+                models[feature.slice].count_at(feature.tie_column, feature.tie_row, feature.zbin) ||
+                !in_table(result, feature.slice, feature.tie_column, feature.tie_row, feature.zbin))
+              return 0;
+          end
+        end
+        FEATURE_WRAP: begin
+          found = 0;
+          foreach (result.records[entry]) begin
+            record = result.records[entry];
+            if (record.empty || record.slice != feature.slice || record.column != feature.column ||
+                record.row != feature.row || record.zbin != feature.zbin)
+              continue;
+            if (record.layer_hit[feature.layer] || record.count == 8) return 0;
+            found = 1;
+          end
+          if (!found) return 0;
+        end
+        FEATURE_ROW: begin
+          models[feature.slice].scan(settings);
+          if (feature.candidates == 2 && (!models[feature.slice].slot[feature.row][1].valid ||
+                                          models[feature.slice].truncated[feature.row]))
+            return 0;
+          if (feature.candidates == 3 && !models[feature.slice].truncated[feature.row]) return 0;
+        end
+        default: ;
+      endcase
+    end
+    return 1;
+  endfunction
+
+  // One more feature of a kind drawn for the settings; 0 when none could be placed
+  function automatic bit add_feature(settings_t settings, int survivors, ref logic [63:0] stubs [$],
+                                     ref feature_t features [$]);
+    feature_t feature;
+    int pick;
+    int count;
+    int layers;
+    int pair;
+    int radius_code;
+    int phi;
+    int two_strip_layer;
+    int columns [3];
+    int zbins [3];
+    bit placed;
+    bit clash;
+    int size;
+
+    // Below a threshold of 5 the partial alignments around a track pass it,
+    // so ties and rows of tracks are placed only from 5 up
+    feature = '{kind: FEATURE_LINE, default: 0};
+    pick = $urandom_range(99, 0);
+    if (settings.threshold <= 2) begin
+      feature.kind = FEATURE_LINE;
+    end else if (settings.threshold <= 4) begin
+      if (pick < 30) feature.kind = FEATURE_LINE;
+      else if (pick < 50) feature.kind = FEATURE_EDGE;
+      else feature.kind = FEATURE_WRAP;
+    end else begin
+      if (pick < 5) feature.kind = FEATURE_LINE;
+      else if (pick < 10) feature.kind = FEATURE_EDGE;
+      else if (pick < 70) feature.kind = FEATURE_TIE;
+      else if (pick < 85) feature.kind = FEATURE_WRAP;
+      else feature.kind = FEATURE_ROW;
+    end
+
+    case (feature.kind)
+      FEATURE_LINE: begin
+        // phi near either end of its range often leaves the line in part of
+        // the array only, so that it starts in a middle column
+        count = qualifying_count(settings, 8);
+        if (count < 0) return 0;
+        if ($urandom_range(4, 0) == 0 && count > 1) count--;
+        layers = layer_set(count, settings.seed_mask, 0);
+        two_strip_layer = -1;
+        if (count < 8 && $urandom_range(3, 0) == 0) begin
+          two_strip_layer = $urandom_range(7, 0);
+          while ((layers >> two_strip_layer) & 1) two_strip_layer = $urandom_range(7, 0);
+        end
+        radius_code = $urandom_range(9, 0);
+        phi = -1;
+        for (int attempt = 0; attempt < 20 && phi < 0; attempt++) begin
+          if ($urandom_range(1, 0) == 1) phi = $urandom_range(65535, 0);
+          else if ($urandom_range(1, 0) == 1) phi = $urandom_range(12000, 0);
+          else phi = $urandom_range(65535, 53535);
+          if (line_slices(radius_code, phi) > TABLE_SIZE - survivors) phi = -1;
+        end
+        if (phi < 0) return 0;
+        feature.zbin = draw(zbin_deck, ZBINS);
+        for (int layer = 0; layer < LAYERS; layer++)
+          if ((layers >> layer) & 1)
+            stubs.push_back(stub_word(layer, radius_code, phi, z_in_bin(feature.zbin), 0, random_reserved()));
+        if (two_strip_layer >= 0)
+          stubs.push_back(stub_word(two_strip_layer, radius_code, phi, $urandom_range(4095, 0) - 2048, 1,
+                                    random_reserved()));
+      end
+
+      FEATURE_EDGE: begin
+        // one layer short of the threshold, or one seed layer missing
+        feature.slice = $urandom_range(SLICES - 1, 0);
+        feature.column = $urandom_range(COLUMNS - 1, 0);
+        feature.row = $urandom_range(ROWS - 1, 0);
+        feature.zbin = $urandom_range(ZBINS - 1, 0);
+        if (settings.seed_mask != 0 && $urandom_range(1, 0) == 1) begin
+          pick = $urandom_range(7, 0);
+          while (((settings.seed_mask >> pick) & 1) == 0) pick = $urandom_range(7, 0);
+          count = settings.threshold > popcount(settings.seed_mask) ? settings.threshold : popcount(settings.seed_mask);
+          if (count > 7) count = 7;
+          layers = layer_set(count, settings.seed_mask, 1 << pick);
+        end else begin
+          if (settings.threshold < 2) return 0;
+          layers = layer_set(settings.threshold - 1, settings.seed_mask, 0);
+          if (popcount(layers) != settings.threshold - 1) return 0;
+        end
+        if (!aim_track(feature.slice, feature.column, feature.row, feature.zbin, layers, 0, stubs)) return 0;
+      end
+
+      FEATURE_TIE: begin
+        // A cell and its earlier neighbour in one direction. With equal counts
+        // only the earlier one is a candidate, and with the later one higher
+        // only the later one.
+        feature.later_higher = $urandom_range(1, 0);
+        if (feature.later_higher) begin
+          // every cell in turn is the lower one, with a later neighbour in any direction
+          pair = draw(higher_deck, COLUMNS * ZBINS);
+          feature.tie_column = pair / ZBINS;
+          feature.zbin = pair % ZBINS;
+          feature.direction = $urandom_range(3, 0);
+          while (feature.tie_column - TIE_STEP_COLUMN[feature.direction] < 0 ||
+                 feature.tie_column - TIE_STEP_COLUMN[feature.direction] >= COLUMNS)
+            feature.direction = $urandom_range(3, 0);
+          feature.column = feature.tie_column - TIE_STEP_COLUMN[feature.direction];
+        end else begin
+          pair = draw(tie_deck, 4 * COLUMNS * ZBINS);
+          feature.direction = pair / (COLUMNS * ZBINS);
+          feature.column = (pair / ZBINS) % COLUMNS;
+          feature.zbin = pair % ZBINS;
+          feature.tie_column = feature.column + TIE_STEP_COLUMN[feature.direction];
+          if (feature.tie_column < 0 || feature.tie_column >= COLUMNS) return 0;
+        end
+        feature.slice = $urandom_range(SLICES - 1, 0);
+        feature.row = $urandom_range(ROWS - 1, 1);
+        feature.tie_row = feature.row + TIE_STEP_ROW[feature.direction];
+        count = qualifying_count(settings, feature.later_higher ? 7 : 8);
+        if (count < 0) return 0;
+        layers = layer_set(count, settings.seed_mask, 0);
+        if (!aim_track(feature.slice, feature.tie_column, feature.tie_row, feature.zbin, layers, 0, stubs)) return 0;
+        count += feature.later_higher ? $urandom_range(8 - count, 1) : 0;
+        layers = layer_set(count, settings.seed_mask, 0);
+        if (!aim_track(feature.slice, feature.column, feature.row, feature.zbin, layers, 0, stubs)) return 0;
+      end
+
+      FEATURE_WRAP: begin
+        // a track without one layer, and a stub of that layer that the column must drop
+        pair = draw_wrap();
+        feature.slice = pair / COLUMNS;
+        feature.column = pair % COLUMNS;
+        feature.zbin = $urandom_range(ZBINS - 1, 0);
+        feature.layer = $urandom_range(7, 0);
+        while ((settings.seed_mask >> feature.layer) & 1) feature.layer = $urandom_range(7, 0);
+        count = qualifying_count(settings, 7);
+        if (count < 0) begin
+          wrap_deck.push_back(pair);
+          return 0;
+        end
+        layers = layer_set(count, settings.seed_mask, 1 << feature.layer);
+        placed = 0;
+        size = stubs.size();
+        for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+          while (stubs.size() > size) void'(stubs.pop_back());
+          placed = wrap_stub(feature.slice, feature.column, feature.zbin, feature.layer, feature.row, stubs) &&
+                   aim_track(feature.slice, feature.column, feature.row, feature.zbin, layers, 0, stubs);
+        end
+        if (!placed) begin
+          wrap_deck.push_back(pair);
+          return 0;
+        end
+      end
+
+      FEATURE_ROW: begin
+        // two or three candidates in one slice row, the first two under one
+        // column pair, so that every node of the top-two tree sees both
+        pair = draw(row_deck, SLICES * COLUMNS / 2);
+        feature.slice = pair / (COLUMNS / 2);
+        feature.row = $urandom_range(ROWS - 1, 0);
+        feature.candidates = $urandom_range(3, 2);
+        columns[0] = 2 * (pair % (COLUMNS / 2)) + $urandom_range(1, 0);
+        columns[1] = columns[0] ^ $urandom_range(1, 0);
+        columns[2] = $urandom_range(COLUMNS - 1, 0);
+        for (int index = 0; index < 3; index++) begin
+          clash = 1;
+          while (clash) begin
+            zbins[index] = $urandom_range(ZBINS - 1, 0);
+            clash = 0;
+            for (int other = 0; other < index; other++)
+              if (columns[index] == columns[other] && zbins[index] == zbins[other]) clash = 1;
+          end
+        end
+        feature.column = columns[0];
+        feature.zbin = zbins[0];
+        for (int index = 0; index < feature.candidates; index++) begin
+          count = qualifying_count(settings, 8);
+          if (count < 0) return 0;
+          layers = layer_set(count, settings.seed_mask, 0);
+          if (!aim_track(feature.slice, columns[index], feature.row, zbins[index], layers,
+                         $urandom_range(3, 0) == 0 ? 'h80 & ~settings.seed_mask : 0, stubs))
+            return 0;
+        end
+      end
+      default: ;
+    endcase
+    features.push_back(feature);
+    return 1;
+  endfunction
+
+  function automatic int random_scan_config();
+    int threshold;
+    int seed_mask;
+    int pick;
+    pick = $urandom_range(99, 0);
+    if (pick < 3) threshold = 0;
+    else if (pick < 11) threshold = 1;
+    else if (pick < 17) threshold = 2;
+    else if (pick < 40) threshold = $urandom_range(4, 3);
+    else if (pick < 85) threshold = $urandom_range(6, 5);
+    else threshold = $urandom_range(8, 7);
+    seed_mask = 0;
+    if ($urandom_range(1, 0) == 1) repeat ($urandom_range(3, 1)) seed_mask |= 1 << $urandom_range(7, 0);
+    while (popcount(seed_mask) > 6) seed_mask &= seed_mask - 1;
+    return (seed_mask << 8) | threshold | (($urandom & 'hffff00f0) & ~SCAN_CONFIG_MASK);
+  endfunction
+
+  function automatic void build_sparse_event(int scan_config, ref logic [63:0] stubs [$],
+                                             ref feature_t features [$]);
+    settings_t settings;
+    logic [63:0] trial [$];
+    feature_t trial_features [$];
+    int survivors;
+    int trial_survivors;
+    int failures;
+    settings = settings_of(scan_config);
+    stubs.delete();
+    features.delete();
+    survivors = 0;
+    failures = 0;
+    while (failures < 16 && survivors < TABLE_SIZE) begin
+      trial = stubs;
+      trial_features = features;
+      if (add_feature(settings, survivors, trial, trial_features) &&
+          features_hold(trial, trial_features, settings, trial_survivors)) begin
+        stubs = trial;
+        features = trial_features;
+        survivors = trial_survivors;
+      end else begin
+        failures++;
+      end
+    end
+
+    // a few stubs of noise where the threshold keeps them quiet
+    if (settings.threshold >= 3 && $urandom_range(1, 0) == 1) begin
+      trial = stubs;
+      repeat ($urandom_range(24, 1)) trial.push_back(noise_stub());
+      if (features_hold(trial, features, settings, trial_survivors)) stubs = trial;
+    end
+    shuffle(stubs);
+  endfunction
+
+  // One line repeated in two neighbouring z-bins with equal low counts, or in
+  // three to eight z-bins with counts of their own, at a low threshold. Each
+  // slice row where the line starts then holds a candidate in every one of
+  // these z-bins of one column, and the best eight of the event are shown.
+  function automatic void build_bundle_event(int scan_config, ref logic [63:0] stubs [$]);
+    settings_t settings;
+    int zbins [$];
+    int radius_code;
+    int phi;
+    int count;
+    int layers;
+    settings = settings_of(scan_config);
+    stubs.delete();
+    for (int zbin = 0; zbin < ZBINS; zbin++) zbins.push_back(zbin);
+    zbins.shuffle();
+    count = settings.threshold + $urandom_range(1, 0);
+    if ($urandom_range(3, 0) != 0) begin
+      zbins.delete();
+      zbins.push_back(draw(bundle_deck, ZBINS - 1));
+      zbins.push_back(zbins[0] + 1);
+    end else begin
+      while (zbins.size() > $urandom_range(8, 3)) void'(zbins.pop_back());
+    end
+    radius_code = $urandom_range(9, 0);
+    if ($urandom_range(1, 0) == 1) phi = $urandom_range(65535, 0);
+    else if ($urandom_range(1, 0) == 1) phi = $urandom_range(12000, 0);
+    else phi = $urandom_range(65535, 53535);
+    foreach (zbins[index]) begin
+      if (zbins.size() > 2) count = $urandom_range(8, settings.threshold);
+      layers = layer_set(count, 0, 0);
+      for (int layer = 0; layer < LAYERS; layer++)
+        if ((layers >> layer) & 1)
+          stubs.push_back(stub_word(layer, radius_code, phi, z_in_bin(zbins[index]), 0, random_reserved()));
+    end
+    shuffle(stubs);
+  endfunction
+
+  function automatic void tally_features(feature_t features [$], int scan_config);
+    foreach (features[index]) begin
+      dense_features[int'(features[index].kind)]++;
+      if (features[index].kind == FEATURE_TIE) dense_ties[features[index].direction]++;
+      if (features[index].kind == FEATURE_TIE && features[index].later_higher) begin
+        dense_higher++;
+        dense_higher_cells[features[index].tie_column * ZBINS + features[index].zbin] = 1;
+      end
+      if (features[index].kind == FEATURE_ROW) dense_rows[features[index].candidates]++;
+      if (features[index].kind == FEATURE_WRAP)
+        dense_wrapped[features[index].slice * COLUMNS + features[index].column] = 1;
+    end
+    dense_thresholds[scan_config & 'hf]++;
+  endfunction
+
+  // Sparse events with their own settings, events of one line in several
+  // z-bins, and empty events at threshold 1, in which any count that a cell
+  // does not hold would show. A core reset cuts one event in the middle.
+  // Test mode opens every clock gate of the partitions, which slows the
+  // simulation, so that run is shorter.
+  task automatic test_dense();
+    int events;
+    logic [63:0] stubs [$];
+    feature_t features [$];
+    int scan_config;
+    int wrapped;
+    int tie_directions;
+    int higher_cells;
+    apb_status_t status;
+    events = test_mode ? 150 : 300;
+    power_up(64, 8);
+    open_input();
+    for (int index = 0; index < events; index++) begin
+      if (index % 16 == 1) begin
+        scan_config = $urandom_range(1, 0) | ($urandom & 'hffff00f0);
+        stubs.delete();
+        features.delete();
+      end else if (index % 8 == 5) begin
+        scan_config = $urandom_range(3, 1);
+        build_bundle_event(scan_config, stubs);
+        features.delete();
+        dense_bundles++;
+      end else begin
+        scan_config = random_scan_config();
+        build_sparse_event(scan_config, stubs, features);
+      end
+      tally_features(features, scan_config);
+
+      // new settings only once the last end-of-event word has passed the precompute
+      while (schedule.size() != 0) @(posedge clk);
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+      repeat (12) @(posedge clk);
+      config_write(scan_config, status);
+      if (status != APB_OK) fail("SCAN_CONFIG write refused");
+
+      if (index == events / 2) begin
+        repeat ($urandom_range(300, 100)) @(posedge clk);
+        core_reset(CORE_RESET_MINIMUM);
+        drain();
+        open_input();
+      end
+    end
+    drain();
+    check_counters();
+
+    wrapped = 0;
+    foreach (dense_wrapped[index]) wrapped += dense_wrapped[index];
+    tie_directions = 0;
+    foreach (dense_ties[index]) tie_directions += dense_ties[index] != 0;
+    $display("dense: %0d lines, %0d edge cells", dense_features[int'(FEATURE_LINE)],
+             dense_features[int'(FEATURE_EDGE)]);
+    higher_cells = 0;
+    foreach (dense_higher_cells[index]) higher_cells += dense_higher_cells[index];
+    $display("dense: %0d neighbour pairs (left %0d, above %0d, above left %0d, above right %0d)",
+             dense_features[int'(FEATURE_TIE)], dense_ties[0], dense_ties[1], dense_ties[2], dense_ties[3]);
+    $display("dense: %0d with the later cell higher, the lower one in %0d of %0d column z-bins", dense_higher,
+             higher_cells, COLUMNS * ZBINS);
+    $display("dense: %0d out-of-range votes under a track in %0d of %0d slice columns, %0d rows of two, %0d of three",
+             dense_features[int'(FEATURE_WRAP)], wrapped, SLICES * COLUMNS, dense_rows[2], dense_rows[3]);
+    $display("dense: %0d events of one line in several z-bins; events by threshold %p", dense_bundles,
+             dense_thresholds);
+    if (dense_features[int'(FEATURE_LINE)] < events / 5 || tie_directions < 4 || wrapped < (test_mode ? 40 : 100) ||
+        dense_rows[2] < events / 12 || dense_rows[3] < events / 12 || events_checked < events - 4)
+      fail("dense stimulus fell short of its aims");
+  endtask
+
   // WATCHDOG
   always @(posedge clk) begin
     if (started && cycle > watchdog_cycles) begin
@@ -1403,13 +2065,15 @@ module htf_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     next_tag = $urandom_range(4095, 0);
+    // Test mode in functional operation: the reset pins bypass their synchronizers
+    if ($test$plusargs("test_mode")) test_mode = 1'b1;
 
     model_faults = self_test();
     if (model_faults != 0) fail($sformatf("model self-test: %0d faults", model_faults));
     else $display("model self-test passed");
 
     started = 1'b1;
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, test_mode %0d, clk period %0.3f ns", test_name, seed, test_mode, period_ns);
     case (test_name)
       "workload": begin
         watchdog_cycles = 6000;
@@ -1446,6 +2110,10 @@ module htf_tb;
       "overflow": begin
         watchdog_cycles = 5000;
         test_overflow();
+      end
+      "dense": begin
+        watchdog_cycles = 200000;
+        test_dense();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
