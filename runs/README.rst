@@ -78,3 +78,8 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``.
+
+Outlines at 52% partition utilization (r04, r05): the partition is
+113.00 x 147.42 um (16,659 um2 outline, 16,096 um2 core); the die is an L of
+640 x 320 um less the 160 x 107 um notch (187,680 um2), with 7.96 um channels
+and a 21.06 um spine.
