@@ -45,13 +45,15 @@ Closed:
 - The partition taken to GDS with its abstract and per-corner views; its
   whole sign-off run passes layout, timing, DRC, LVS and equivalence (r04).
 - The top routed with no router marker (r05).
+- Mutants: the bench catches 28 of 30 at the top (20 of 20 in control
+  logic) and 27 of 30 at the partition (14 of 20 in control logic). The
+  survivors change only clock-gate enables, a store that no read reaches, or
+  the candidate's row field, which the merge does not read.
 - The four-state reset simulation, the floorplan and scan check and the CI
   flow checks, each seen to fail on its bad inputs under `tests/cases`.
 
 Open (each is a row of `signoff/pending`):
 
-- Mutants at the partition level: 24 of 30 caught, the bar is 26. At the top
-  28 of 30 and 20 of 20 in control logic are caught.
 - Gate-level runs from an all-ones start: the bench allowed four cycles for
   the reset to reach the track output, where the specification allows five.
 - The raw core reset reaches flops through the test-mode bypass in the
