@@ -113,7 +113,7 @@ slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v
 SLICE_CHECK = CHECK=$(1) CHECK_DB=$(SLICE_BUILD)/placed.odb CHECK_MACROS=fakeregfile_128x64 \
   $(2) $(OPENROAD) -exit flow/common/check.tcl
 SLICE_FLOORPLAN_CHECK = FLOORPLAN_DB=$(1) $(OPENROAD) -exit scripts/check_floorplan.tcl
-SLICE_CASES := $(sort $(wildcard tests/cases/*.tcl))
+SLICE_CASES := $(filter-out tests/cases/targets_%,$(sort $(wildcard tests/cases/*.tcl)))
 SLICE_CASES_CHECK = OPENROAD="$(OPENROAD)" scripts/check_cases.sh $(1) $(SLICE_BUILD)/cases $(SLICE_CASES)
 SLICE_EARLY = signoff run signoff/htf_slice.toml --early $(1) -j $(THREADS)
 
@@ -139,5 +139,21 @@ ci-slice: $(SLICE_BUILD)/placed.odb
 	$(call run_check,early sign-off,$(call SLICE_EARLY,$<))
 
 -include flow/top/top.mk
+include tests/targets/targets.mk
 -include tests/ci.mk
 include tests/fourstate/fourstate.mk
+
+# SIGN-OFF
+# Both levels from the sources to GDS, then sign-off of the partition and of
+# the top, in that order since the top's check of the levels reads the
+# partition's run, then the project's own checks. The checks run on after a
+# failure, and the target fails if any did.
+SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad targets targets-bad fourstate fourstate-cases
+
+.PHONY: signoff
+signoff:
+	$(MAKE) slice-gds slice-views
+	$(MAKE) top-synth top-gds
+	$(MAKE) slice-signoff
+	$(MAKE) top-signoff
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS)

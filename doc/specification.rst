@@ -411,7 +411,10 @@ are given in the interface description.
 
 Full scan: every flop is a scan flop. No chain mixes ``clk`` and ``pclk``.
 Clock gates are ASAP7 ICG cells with ``SE`` driven by ``scan_en``. ``test_mode``
-bypasses the reset synchronizers.
+bypasses the reset synchronizers. With ``test_mode`` high and ``scan_en`` low
+(capture) the design runs its normal function, except that ``rst_n`` and
+``presetn`` reach the flops directly, so the tester must change them only
+away from the clock edges. Functional operation holds ``test_mode`` low.
 
 Floorplan
 ---------

@@ -1,8 +1,9 @@
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks run on both levels beside the partition flow,
-# each sign-off run in a folder of its own since a run empties its folder.
+# Sign-off's function checks, coverage included, run on both levels beside
+# the partition flow. Each sign-off run has a folder of its own, since a run
+# empties its folder.
 CI_BUILD := build/ci
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci-function-top ci-function-slice ci-fourstate ci-flow
 

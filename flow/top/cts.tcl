@@ -85,7 +85,8 @@ proc place_buffer {name cell x y input_net} {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
   dict lappend hand_sinks [$input_net getName] [list $name A]
-  set output_net [odb::dbNet_create $block $name]
+  # A net named like an instance confuses the SPEF name map
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
   return $output_net
@@ -202,9 +203,12 @@ foreach buffer $clock_buffers {
   lappend buffers [cell_name $buffer]
 }
 # With two corners loaded, the builder finds no layout for its dummy load
-# cells (CTS-0118), so the tree is balanced without them.
+# cells (CTS-0118), so the tree is balanced without them. It takes the hub's
+# 72 clock gates for macros and balanced their subtrees with 64 delay
+# buffers, which put the hub's registers 730 ps after the clk pin at SS. The
+# gated subtrees are two buffers deep, so they are left unbalanced.
 clock_tree_synthesis -buf_list $buffers -root_buf [cell_name $trunk_buffer] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
 
 # The trunk and the branches get their own sinks back, and the buffers that
 # the builder put on them are removed.
