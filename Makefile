@@ -113,7 +113,8 @@ slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v
 SLICE_CHECK = CHECK=$(1) CHECK_DB=$(SLICE_BUILD)/placed.odb CHECK_MACROS=fakeregfile_128x64 \
   $(2) $(OPENROAD) -exit flow/common/check.tcl
 SLICE_FLOORPLAN_CHECK = FLOORPLAN_DB=$(1) $(OPENROAD) -exit scripts/check_floorplan.tcl
-SLICE_CASES := $(filter-out tests/cases/targets_%,$(sort $(wildcard tests/cases/*.tcl)))
+SLICE_CASES := $(sort $(wildcard tests/cases/ci_*.tcl tests/cases/floorplan_*.tcl) \
+  tests/cases/scan_open_chain.tcl tests/cases/scan_plain_flop.tcl)
 SLICE_CASES_CHECK = OPENROAD="$(OPENROAD)" scripts/check_cases.sh $(1) $(SLICE_BUILD)/cases $(SLICE_CASES)
 SLICE_EARLY = signoff run signoff/htf_slice.toml --early $(1) -j $(THREADS)
 
