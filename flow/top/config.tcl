@@ -26,6 +26,10 @@ set delay_buffer_ps 20.0
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 15
+# The routed top is extracted and repaired by ECO where hold at either
+# corner is under the floor.
+set eco_hold_floor 5
+set eco_hold_margin 10
 
 # Partition timing views by corner, or the budget view until they exist
 proc read_slice_libs {corners} {

@@ -3,7 +3,7 @@ source flow/top/config.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/10_eco.odb
 read_kit_libs $repair_corners [list $ram_macro]
 read_slice_libs $repair_corners
 set ::clock_tree_built 1
@@ -31,7 +31,9 @@ close $channel
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 
 # FINAL TIMING
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \

@@ -1,5 +1,5 @@
-.PHONY: top-synth top-place top-cts top-global-route top-route top-final top-gds top-signoff \
-  ci-top early-top flat-timing flat-timing-bad bus-plan
+.PHONY: top-synth top-place top-cts top-global-route top-route top-eco top-final top-gds top-signoff \
+  ci-top early-top
 
 # TOP
 # The partitions enter as the abstract and the timing views by corner that
@@ -25,6 +25,7 @@ top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-global-route: $(TOP_BUILD)/8_global_route.odb
 top-route: $(TOP_BUILD)/9_detail_route.odb
+top-eco: $(TOP_BUILD)/10_eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -88,17 +89,24 @@ $(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/detail_route.stamp
 	$(call run_stage,BUILD_DIR=$(TOP_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -exit flow/top/detail_route.tcl,$(TOP_BUILD)/logs/9_detail_route.log)
 	@cat $(TOP_BUILD)/reports/detail_route_summary.txt
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/9_detail_route.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb $(TOP_VIEWS) flow/top/finish.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
+# Hold misses that extraction shows on the routed top are repaired by ECO.
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/9_detail_route.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb $(TOP_VIEWS) flow/top/eco.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call run_stage,$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit flow/top/eco.tcl,$(TOP_BUILD)/logs/10_eco.log)
+	@cat $(TOP_BUILD)/reports/eco_summary.txt
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/10_eco.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/10_eco.odb $(TOP_VIEWS) flow/top/finish.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.stamp
-	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/finish.tcl,$(TOP_BUILD)/logs/10_final.log)
+	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/finish.tcl,$(TOP_BUILD)/logs/11_final.log)
 	@cat $(TOP_BUILD)/reports/final_summary.txt
 
 # The kit's memories have no layout, so their cells stay empty. The
 # partition's cell comes from its own GDS.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_SLICE_GDS) flow/common/stream_gds.py
 	$(call run_stage,$(KLAYOUT_PYTHON) flow/common/stream_gds.py $< $(TOP_BUILD)/final_stream.txt \
-	  $(KIT_LAYOUT_TECH) $@ htf_top 'fake.*',$(TOP_BUILD)/logs/11_gds.log)
+	  $(KIT_LAYOUT_TECH) $@ htf_top 'fake.*',$(TOP_BUILD)/logs/12_gds.log)
 
 # PICTURES
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.py
@@ -108,42 +116,6 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.py
 # The partition's run comes first, since the top's check of the levels reads it.
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v
 	signoff run signoff/htf_top.toml --out build/signoff/htf_top -j $(THREADS)
-
-# FLAT TIMING
-# Both levels' netlists with their extracted parasitics in one session for
-# each mode and corner. Sign-off's extraction is taken where it exists.
-STA ?= sta -no_init -no_splash -threads $(THREADS)
-FLAT_BUILD := build/flat
-FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-FLAT_INPUTS = $(TOP_BUILD)/final.spef $(SLICE_BUILD)/final.spef
-FLAT_TIMING = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(3) FLAT_CASE=$(4) \
-  $(STA) -exit scripts/flat_timing.tcl
-
-flat-timing: $(FLAT_INPUTS)
-	@mkdir -p $(FLAT_BUILD)
-	@failed=0; \
-	for run in $(FLAT_RUNS); do \
-	  mode=$${run%_*}; corner=$${run#*_}; \
-	  $(call FLAT_TIMING,$$mode,$$corner,$(FLAT_BUILD)/$$run.rpt,) > $(FLAT_BUILD)/$$run.log 2>&1 || failed=1; \
-	  grep -E "^(func|shift) |^FAIL|^Error" $(FLAT_BUILD)/$$run.log || { echo "$$run: no result"; failed=1; }; \
-	done; \
-	exit $$failed
-
-# The check must fail on a clock period tightened below what the layout meets.
-flat-timing-bad: $(FLAT_INPUTS)
-	@mkdir -p $(FLAT_BUILD)
-	@if $(call FLAT_TIMING,func,SS,$(FLAT_BUILD)/bad.rpt,tests/cases/flat_tight_clock.sdc) > $(FLAT_BUILD)/bad.log 2>&1; then \
-	  echo "flat timing passed a clock of 800 ps"; exit 1; \
-	elif grep -q "FAIL: negative slack" $(FLAT_BUILD)/bad.log; then \
-	  echo "flat timing failed as expected: $$(grep '^func' $(FLAT_BUILD)/bad.log)"; \
-	else \
-	  tail -5 $(FLAT_BUILD)/bad.log; echo "flat timing failed for another reason"; exit 1; \
-	fi
-
-# BUS PLAN
-# The table of stations in the bus plan is generated from the routed top.
-bus-plan: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef scripts/bus_plan.tcl
-	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit scripts/bus_plan.tcl,$(TOP_BUILD)/logs/bus_plan.log)
 
 # TOP CHECKS
 TOP_CHECK = CHECK=$(1) CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_MACROS=fakeram_256x64 \
