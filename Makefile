@@ -140,6 +140,7 @@ ci-slice: $(SLICE_BUILD)/placed.odb
 	$(call run_check,early sign-off,$(call SLICE_EARLY,$<))
 
 -include flow/top/top.mk
+include tests/flat/flat.mk
 include tests/targets/targets.mk
 -include tests/ci.mk
 include tests/fourstate/fourstate.mk
