@@ -1,30 +1,24 @@
 source flow/common/kit.tcl
 
-set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
 set report_file $::env(FLAT_REPORT)
-set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
-set_thread_count $thread_count
-suppress_message STA 1212
+set ports_file $::env(FLAT_PORTS)
+sta::set_thread_count $thread_count
+set start [clock seconds]
 
-# Netlist and parasitics of a level: sign-off's extraction where it exists,
-# else the flow's own, each with the netlist it was extracted from.
-proc level_views {level} {
-  global corner
-  set signoff_dir build/signoff/$level
-  set spef $signoff_dir/parasitics/$corner.spef
-  if {[file exists $spef] && [file exists $signoff_dir/layout/final.v]} {
-    return [list $signoff_dir/layout/final.v $spef]
-  }
-  set spef build/$level/final.spef
-  if {![file exists $spef] || ![file exists build/$level/final.v]} {
-    error "no extracted parasitics of $level for $corner"
-  }
-  return [list build/$level/final.v $spef]
+proc elapsed {} {
+  global start
+  return "[expr {[clock seconds] - $start}] s"
 }
 
+# The kit's SIMPLE libraries have timing groups on output pins.
+sta::suppress_msg 1212
+# clk and pclk have no common period, which every path search repeats.
+sta::suppress_msg 1010
+
 # LIBRARIES
-# The partition's timing view is left out, so its instances link to its
+# The partition's timing view is left out, so its copies link to its
 # netlist.
 foreach lib [cell_libs $corner] {
   read_liberty $lib
@@ -34,26 +28,43 @@ dict for {macro lib} $macro_libs {
 }
 
 # BOTH LEVELS
-lassign [level_views htf_slice] slice_netlist slice_spef
-lassign [level_views htf_top] top_netlist top_spef
-read_verilog $slice_netlist
-read_verilog $top_netlist
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
 link_design htf_top
-read_spef $top_spef
-foreach instance $slice_instances {
-  read_spef -path $instance $slice_spef
+set copies {}
+foreach cell [get_cells -filter "ref_name == htf_slice" *] {
+  lappend copies [get_full_name $cell]
 }
-puts "top: $top_netlist, $top_spef"
-puts "partition: $slice_netlist, $slice_spef"
+set copies [lsort -dictionary $copies]
+if {![llength $copies]} {
+  puts "FAIL: no copy of htf_slice in $::env(FLAT_TOP_NETLIST)"
+  exit 1
+}
+
+# One extraction serves both corners, as the kit has one set of rules.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach copy $copies {
+  read_spef -path $copy $::env(FLAT_SLICE_SPEF)
+}
+puts "netlists and parasitics read: [elapsed]"
 
 # CONSTRAINTS OF THE MODE
 set ::clock_tree_built 1
 read_sdc constraints/htf_top_$mode.sdc
-# The partitions' column memories have a typical view only, as in the
-# partition's own constraints.
+# The column memories have a typical view only, as in the partition's own
+# constraints.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_propagated_clock [all_clocks]
+# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1,
+# which in shift mode would leave every register behind a clock gate
+# untimed. The gates' SE pins are held at 0 instead, so that their enables
+# come from the data and the clock passes. In functional mode they are 0
+# already.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+sta::suppress_msg 1521
+set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+sta::unsuppress_msg 1521
 if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
   puts "bad input: $::env(FLAT_CASE)"
   source $::env(FLAT_CASE)
@@ -64,37 +75,223 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-
-set channel [open $report_file w]
-puts $channel [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+set summary [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-close $channel
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-set channel [open $report_file a]
-puts $channel $annotation
-close $channel
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 >> $report_file
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+puts "timing updated: [elapsed]"
 
-puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-
-# The run fails on any negative slack and on nets the extraction missed
+# REPORT
+# Every section must come out with content, or the run fails.
 set failures {}
-if {$setup_wns < 0 || $hold_wns < 0} {
-  lappend failures "negative slack in $mode at $corner"
+set channel [open $report_file w]
+puts $channel $summary
+puts $channel "top: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
+puts $channel "partition: $::env(FLAT_SLICE_NETLIST), $::env(FLAT_SLICE_SPEF)"
+
+proc section {title pattern script} {
+  global channel failures
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  puts $channel "\n== $title\n$text"
+  if {$code} {
+    puts $channel $message
+    lappend failures "section $title: $message"
+  } elseif {![regexp $pattern $text]} {
+    lappend failures "section $title is empty"
+  }
+  return $text
 }
-foreach {-> count kind} [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation] {
-  if {$count > 0} {
-    lappend failures "$count $kind drivers"
+
+set annotation [section "parasitic annotation" {Found \d+ unannotated} {
+  report_parasitic_annotation -report_unannotated
+}]
+
+# The worst paths of all groups together, one for each endpoint
+foreach {delay check} {max setup min hold} {
+  set ranked {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1] {
+    lappend ranked [list [get_property $path_end slack] \
+      [get_property $path_end startpoint] [get_property $path_end endpoint]]
+  }
+  set worst [lrange [lsort -real -index 0 $ranked] 0 9]
+  section "worst $check paths" {\((MET|VIOLATED)\)} {
+    foreach path $worst {
+      lassign $path slack from to
+      sta::report_line [format "%8.1f  %s -> %s" $slack [get_full_name $from] [get_full_name $to]]
+    }
+    foreach path $worst {
+      lassign $path slack from to
+      report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded -digits 1
+    }
   }
 }
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  lappend failures "no parasitic annotation report"
+
+# Worst path into and out of every copy, and the worst inside it
+foreach copy $copies {
+  set inputs [get_pins $copy/* -filter "direction == input"]
+  set outputs [get_pins $copy/* -filter "direction == output"]
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {[string match $copy/* [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  foreach {delay check} {max setup min hold} {
+    section "$copy $check into the partition" {\((MET|VIOLATED)\)} {
+      report_checks -path_delay $delay -through $inputs -format full_clock_expanded -digits 1
+    }
+    section "$copy $check out of the partition" {\((MET|VIOLATED)\)} {
+      report_checks -path_delay $delay -through $outputs -format full_clock_expanded -digits 1
+    }
+    section "$copy $check inside the partition" {\((MET|VIOLATED)\)} {
+      report_checks -path_delay $delay -from $registers -to $registers -format end -digits 1
+    }
+  }
 }
+
+section "electrical" {max slew.*max capacitance} {
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+close $channel
+puts "reports written: [elapsed]"
+
+# PORT TIMES OF THE COPIES
+# Mean clock arrival at each copy's registers, midway between early and
+# late as for the port budgets, and the times at every partition port, taken
+# on the partition's side of the boundary: the latest and earliest arrival
+# at an input's loads, the earliest setup and latest hold required time at
+# an output's driver. Clock gates and memories are no sinks of the mean.
+set clock_sum {}
+set clock_count {}
+foreach pin [all_registers -clock_pins] {
+  set inst [$pin instance]
+  if {[get_property $inst is_clock_gate] || [get_property $inst is_macro]} {
+    continue
+  }
+  set copy [lindex [split [get_full_name $pin] /] 0]
+  if {$copy ni $copies} {
+    set copy top
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6} {
+    continue
+  }
+  if {![dict exists $clock_sum $copy]} {
+    dict set clock_sum $copy 0.0
+  }
+  dict incr clock_count $copy
+  dict set clock_sum $copy [expr {[dict get $clock_sum $copy] + ($early + $late) / 2.0}]
+}
+
+proc finite {values} {
+  set kept {}
+  foreach value $values {
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend kept $value
+    }
+  }
+  return $kept
+}
+
+# The top's port budgets count from the mean over the registers of both
+# levels here, and from the top's own registers in the top's sign-off.
+set channel [open $ports_file w]
+puts $channel "# $mode $corner, times in ps"
+puts $channel [format "# top registers: mean clock arrival %.1f" [expr {[dict get $clock_sum top] / [dict get $clock_count top]}]]
+foreach copy $copies {
+  if {![dict exists $clock_count $copy]} {
+    lappend failures "no clocked register in $copy"
+    continue
+  }
+  puts $channel [format "clock %s %.1f" $copy [expr {[dict get $clock_sum $copy] / [dict get $clock_count $copy]}]]
+  foreach port [get_pins $copy/*] {
+    set name [get_property $port lib_pin_name]
+    set direction [get_property $port direction]
+    if {$name eq "clk"} {
+      continue
+    }
+    set inner [get_pins -quiet -of_objects [get_nets -quiet $copy/$name]]
+    set late {}
+    set early {}
+    set setup_required {}
+    set hold_required {}
+    foreach pin $inner {
+      foreach edge {rise fall} {
+        set arrival_late [get_property $pin arrival_max_$edge]
+        set arrival_early [get_property $pin arrival_min_$edge]
+        set slack_late [get_property $pin slack_max_$edge]
+        set slack_early [get_property $pin slack_min_$edge]
+        if {$direction eq "input" && [get_property $pin direction] eq "input"} {
+          lappend late {*}[finite $arrival_late]
+          lappend early {*}[finite $arrival_early]
+        } elseif {$direction eq "output" && [get_property $pin direction] eq "output"} {
+          if {[llength [finite [list $arrival_late $slack_late]]] == 2} {
+            lappend setup_required [expr {$arrival_late + $slack_late}]
+          }
+          if {[llength [finite [list $arrival_early $slack_early]]] == 2} {
+            lappend hold_required [expr {$arrival_early - $slack_early}]
+          }
+          lappend late {*}[finite $arrival_late]
+        }
+      }
+    }
+    if {![llength $late]} {
+      puts $channel "constant $copy $name"
+    } elseif {$direction eq "input"} {
+      puts $channel [format "input %s %s %.1f %.1f" $copy $name \
+        [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+    } elseif {![llength $setup_required] || ![llength $hold_required]} {
+      puts $channel "untimed $copy $name"
+    } else {
+      puts $channel [format "output %s %s %.1f %.1f" $copy $name \
+        [tcl::mathfunc::min {*}$setup_required] [tcl::mathfunc::max {*}$hold_required]]
+    }
+  }
+}
+close $channel
+puts "port times written: [elapsed]"
+
+# VERDICT
+if {$setup_wns < 0 || $hold_wns < 0} {
+  lappend failures "negative slack"
+}
+# Unused inputs, tie cells and unused memory outputs drive no load and
+# have no wire, so only loaded drivers count, and every partly annotated one.
+if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> listed partial]} {
+  lappend failures "no parasitic annotation report"
+} else {
+  set loaded 0
+  foreach name [split [string trim $listed] \n] {
+    set name [string map {\\ ""} [string trim $name]]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set port [get_ports -quiet $name]
+      if {![llength $port]} {
+        lappend failures "driver $name not found"
+        continue
+      }
+      set pin [sta::get_port_pin $port]
+    }
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr loaded
+        break
+      }
+    }
+    $edges finish
+  }
+  if {$loaded} {
+    lappend failures "$loaded loaded drivers without parasitics"
+  }
+  if {$partial} {
+    lappend failures "$partial partially annotated drivers"
+  }
+}
+
+puts $summary
+puts "run time: [elapsed]"
 if {[llength $failures]} {
   puts "FAIL: [join $failures {, }]"
   exit 1
