@@ -141,6 +141,7 @@ ci-slice: $(SLICE_BUILD)/placed.odb
 
 -include flow/top/top.mk
 include tests/flat/flat.mk
+include tests/gate/gate.mk
 include tests/targets/targets.mk
 -include tests/ci.mk
 include tests/fourstate/fourstate.mk
@@ -150,7 +151,8 @@ include tests/fourstate/fourstate.mk
 # the top, in that order since the top's check of the levels reads the
 # partition's run, then the project's own checks. The checks run on after a
 # failure, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad targets targets-bad fourstate fourstate-cases
+SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad partition-budgets partition-budgets-bad bus-plan bus-plan-bad \
+  scan-shift scan-shift-bad lockstep lockstep-bad targets targets-bad fourstate fourstate-cases
 
 .PHONY: signoff
 signoff:
