@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -5,6 +6,7 @@ import klayout.db as db
 
 def_path, list_path, tech_path, gds_path, top_name, allow_empty = sys.argv[1:7]
 
+kit_root = os.path.dirname(os.path.dirname(os.path.realpath(tech_path))) + os.sep
 lefs = []
 gds_files = []
 with open(list_path) as handle:
@@ -35,8 +37,66 @@ if top is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# The kit's cell layouts fill the emptied views. A hardened block's own GDS
+# replaces its view and the cells it shares with the kit, so that nothing is
+# drawn twice.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in gds_files:
-    layout.read(path)
+    if os.path.realpath(path).startswith(kit_root):
+        layout.read(path)
+    else:
+        layout.read(path, block_options)
+
+# BLOCK PLACEMENT
+# The DEF reader flips a block by the bounding box of its foreign cell, which
+# is still empty then, so a block in FS or another flipped orientation lands
+# outside its place. Each flipped or turned block is placed again from the
+# DEF.
+sizes = {}
+for path in lefs:
+    with open(path) as handle:
+        text = handle.read()
+    for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        if re.search(r"CLASS BLOCK", body):
+            width, height = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body).groups()
+            sizes[name] = (float(width), float(height))
+
+with open(def_path) as handle:
+    def_text = handle.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+rotations = {"N": (0, False), "S": (2, False), "W": (1, False), "E": (3, False),
+             "FN": (2, True), "FS": (0, True), "FW": (1, True), "FE": (3, True)}
+# Each DEF placement as it should be, and as the reader makes it when it
+# takes the block for an empty cell
+expected = set()
+naive = {}
+for name, macro, x, y, orient in re.findall(
+        r"^\s*- (\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", def_text, re.M):
+    if macro not in sizes:
+        continue
+    x = int(x) / units
+    y = int(y) / units
+    rotation, mirror = rotations[orient]
+    width, height = sizes[macro]
+    box = db.DTrans(rotation, mirror, 0, 0) * db.DBox(0, 0, width, height)
+    place = db.DCplxTrans(db.DTrans(rotation, mirror, x - box.left, y - box.bottom))
+    expected.add((macro, str(place)))
+    naive[(macro, str(db.DCplxTrans(db.DTrans(rotation, mirror, x, y))))] = place
+
+moved = 0
+for instance in list(top.each_inst()):
+    name = instance.cell.name
+    if name not in sizes:
+        continue
+    key = (name, str(instance.dcplx_trans))
+    if key in expected:
+        continue
+    if key not in naive:
+        sys.exit(f"no DEF placement of {name} matches {instance.dcplx_trans}")
+    instance.dcplx_trans = naive[key]
+    moved += 1
+print(f"blocks placed again from the DEF: {moved}")
 
 # Only the top cell's tree is written.
 output = db.Layout()

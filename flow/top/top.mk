@@ -90,8 +90,14 @@ $(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/detail_route.stamp
 	@cat $(TOP_BUILD)/reports/detail_route_summary.txt
 
 # Hold misses that extraction shows on the routed top are repaired by ECO.
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/9_detail_route.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb $(TOP_VIEWS) flow/top/eco.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
+$(TOP_BUILD)/route_extract.stamp: $(TOP_BUILD)/9_detail_route.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb flow/top/route_extract.tcl $(TOP_COMMON)
+$(TOP_BUILD)/9_detail_route.spef: $(TOP_BUILD)/route_extract.stamp
+	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/route_extract.tcl,$(TOP_BUILD)/logs/10_route_extract.log)
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/9_detail_route.odb $(TOP_BUILD)/9_detail_route.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb $(TOP_BUILD)/9_detail_route.spef $(TOP_VIEWS) flow/top/eco.tcl \
+	  $(TOP_FUNC_SDC) $(TOP_COMMON)
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call run_stage,$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit flow/top/eco.tcl,$(TOP_BUILD)/logs/10_eco.log)
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
