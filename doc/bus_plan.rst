@@ -84,11 +84,20 @@ to a constant have no path and are left out.
 
 .. include:: bus_plan_table.rst
 
-Not covered here
-----------------
+Lockstep
+--------
 
-The gate-level simulation in which all eight copies capture each vote word
-and deliver each candidate in the same cycle is not part of this note. Hold
-slack of the hops is not listed. It is covered by the top's sign-off at FF
-and by the flat timing run, which times the hops into and out of each
-partition with the partition's own netlist.
+A gate-level simulation of the assembled routed netlists (``make
+lockstep``) runs 300 events through the top's ports and watches the eight
+partitions' input registers, the launch register, each partition's output
+register and the merge's input slots. On the route of r07 every one of
+81,835 vote words reached all eight copies in the same cycle, three cycles
+after the launch register, and each of 8,982 candidate rows reached the
+merge three cycles after its partition's output register, from two random
+start states. The track records equalled those of the RTL. The check fails
+on a netlist with an extra register in one copy's candidate path (``make
+lockstep-bad``).
+
+Hold slack of the hops is not listed here. The top's sign-off judges it at
+FF, and the flat timing run times the hops into and out of each partition
+with the partition's own netlist.

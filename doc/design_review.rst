@@ -96,8 +96,9 @@ the first floorplan runs the row marked R3.
      - Pairs 0 and 1 take their second candidate station at the middle of the
        spine; the vote word runs to the stub buffer through stations at most
        250 um apart; the bus plan gives true hop lengths.
-     - Bus plan; placed and routed timing of every hop at SS; gate-level
-       lockstep simulation.
+     - Bus plan with its hop table generated from the routed top
+       (``make bus-plan``); flat timing of every hop; gate-level lockstep
+       simulation of the routed netlists (``make lockstep``), run r07.
    * - DR-9
      - Four 109 um partitions and three 10 um channels need 466 um, more than
        three quarters of a 620 um die, so a partition enters the notch.

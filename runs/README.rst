@@ -76,8 +76,35 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 4,037
      - 26,378
 
+   * - r06
+     - htf_slice
+     - f40ec9a
+     - sign-off
+     - +18.5
+     - 0
+     - +19.9
+     - 0
+     - 0 markers, DRC pass
+     - 4,659
+     - 33,522
+   * - r07
+     - htf_top
+     - 2328ce1
+     - final, extracted, sign-off
+     - +28.8
+     - 0
+     - +4.0
+     - 0
+     - 3 markers
+     - 4,060
+     - 26,812
+
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
-``r04_slice_final.rst``, ``r05_top_route.rst``.
+``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
+``r07_top_final.rst``.
+
+RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
+it; runs r04 to r07 are built from it.
 
 Outlines at 52% partition utilization (r04, r05): the partition is
 113.00 x 147.42 um (16,659 um2 outline, 16,096 um2 core); the die is an L of

@@ -9,59 +9,86 @@ across slices and sends up to eight track records per event, each with one
 stub per layer attached. The top (`htf_top`) is an L of 640 x 320 um with the
 output-link block in the notch.
 
-![Top level after detailed route, run r05](runs/r05_top_routed.png)
+![Top level after detailed route and extraction, run r07](runs/r07_top_final.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +18.5 ps (SS), hold +19.9 ps (FF), extracted, sign-off's timing | r04 |
-| core clock at SS, top | 943 ps | setup +9.3 ps (SS), hold +15.0 ps (FF) at global route; not yet extracted | r05 |
-| event throughput (testbench workload) | at most 477 cycles per event | 477 | bench, commit 0d25372 |
-| latency, first stub to last record | at most 1431 cycles | 776 | bench, commit 0d25372 |
-| partition size | about 24,000 cells, 16 SRAMs | 25,802 cells, 16 SRAMs | r01 |
-| top size | about 18,000 cells, 6 SRAMs | 21,132 cells, 6 SRAMs | r01 |
-| whole design | about 210,000 cells, 134 SRAMs | 227,548 cells, 134 SRAMs | r01 |
-| partition utilization | 52% | 52.7% placed, 57.1% after the tree and repair | r04 |
-| channels between partitions | at most 12 um | 7.96 um | r05 |
-| SLVT share | at most 32% | 0% | r04, r05 |
-| partition static IR drop | its 1% share | 0.47% (estimate: memories typical-only) | r04 |
-| partition power at the workload | | 76.1 mW (estimate) | r04 |
-| partition DRC, LVS | no error beyond a stock block's | pass | r04 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +18.5 ps (SS), hold +19.9 ps (FF), sign-off's timing | r06 |
+| core clock at SS, top | 943 ps | setup +28.8 ps (SS), hold +23.6 ps (SS) and +4.0 ps (FF), flow's extraction; sign-off: every mode and corner met but one shift-mode hold path at FF, -2.6 ps | r07 |
+| flat timing across both levels | no negative slack | func: setup +18.5 ps, hold +4.0 ps; shift: hold -2.6 ps at FF | r07 |
+| event throughput (testbench workload) | at most 477 cycles per event | 477 | r06, r07 |
+| latency, first stub to last record | at most 1431 cycles | 776 | r06, r07 |
+| partition size | about 24,000 cells, 16 SRAMs | 25,803 synthesized, 33,522 placed, 16 SRAMs | r06 |
+| top size | about 18,000 cells, 6 SRAMs | 21,132 synthesized, 26,812 placed, 6 SRAMs | r01, r07 |
+| whole design | about 210,000 cells, 134 SRAMs | 227,548 synthesized, 294,988 placed, 134 SRAMs | r01, r07 |
+| partition utilization | 52% | 52.5% placed, 56.9% after the tree and repair | r06 |
+| channels between partitions | at most 12 um | 7.96 um | r07 |
+| SLVT share | at most 32% | 0% | r07 |
+| static IR drop, partition | its 1% share | 0.50% (estimate: memories typical-only) | r06 |
+| static IR drop, top | its 2% share | 5.2% VDD, 5.3% VSS: missed | r07 |
+| partition power at the workload | | 76.1 mW (estimate) | r06 |
+| DRC, LVS | no error beyond a stock block's | partition: pass; top: see below | r06, r07 |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | r06, r07 |
 
 ## Status
 
-The design is not signed off. Figures above come from the runs named, on
-the commits that `runs/README.rst` lists; the README's own text is as of the
-commit that last changed it.
+The design is not signed off. The partition's whole sign-off run passes
+every check (r06). The top's whole run (r07) fails on the items in
+`signoff/pending`. Figures above come from the runs named, on the commits
+that `runs/README.rst` lists.
+
+RTL freeze: the RTL is frozen at commit bec9714, the last commit that
+changed `rtl/`. Every run from r04 on is built from it. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, stated in
+its commit.
 
 Closed:
 
-- Specification, interface and review table; the whole RTL at full size
-  (16 columns, 134 memories); a reference model and a self-checking testbench
-  of twelve runs written from the specification, which pass on the RTL.
-- Both levels synthesized and placed on the designed floorplan, with placed
-  setup slack within the target at both levels (r02, r03).
-- The partition taken to GDS with its abstract and per-corner views; its
-  whole sign-off run passes layout, timing, DRC, LVS and equivalence (r04).
-- The top routed with no router marker (r05).
-- Mutants: the bench catches 28 of 30 at the top (20 of 20 in control
-  logic) and 27 of 30 at the partition (14 of 20 in control logic). The
-  survivors change only clock-gate enables, a store that no read reaches, or
-  the candidate's row field, which the merge does not read.
-- The four-state reset simulation, the floorplan and scan check and the CI
-  flow checks, each seen to fail on its bad inputs under `tests/cases`.
+- Specification, interface, review table, bus plan and partition budgets;
+  the whole RTL at full size (16 columns, 134 memories); a reference model
+  and a self-checking testbench of twelve runs written from the
+  specification.
+- Both levels to GDS with the flow in `flow/` (partition r04, top r07), the
+  partition's abstract and its timing views written one corner at a time.
+- The partition's sign-off: every check passes, with gatesim from zeros,
+  ones and random start states, DRC, LVS, IR drop and the recorded figures
+  (r06).
+- At the top: lock, design, size, placement, grid, bench, coverage, gatesim,
+  crossings, power, corners, parasitics, constraints, SDC, exceptions and
+  macros pass (r07).
+- Scan shift through every chain of the partition (4 chains, 4,949 flops),
+  the top (9 chains, 4,747 flops) and the assembled top (9 chains, 44,339
+  flops) on the routed netlists; lockstep of the eight partitions in a
+  gate-level simulation of the assembled routed netlists (81,835 vote words
+  and 8,982 candidate rows, each in the same cycle at every copy, with the
+  track records equal to the RTL's). Each check fails on its bad netlists.
+- Flat timing of both levels' routed netlists and parasitics, each copy by
+  its path, in both modes at SS and FF; the bus plan's hop table from the
+  routed top; the targets that sign-off does not measure (utilization,
+  channels, spine, ports facing the spine, abstract layers, SLVT share).
+- Coverage in CI on both levels; the four-state reset simulation; the
+  floorplan, scan and constraint checks of CI. Each project check is seen to
+  fail on its bad inputs under `tests/cases`.
 
 Open (each is a row of `signoff/pending`):
 
-- Gate-level runs from an all-ones start: the bench allowed four cycles for
-  the reset to reach the track output, where the specification allows five.
-- The raw core reset reaches flops through the test-mode bypass in the
-  crossing check at the top.
-- The top's extraction, GDS and whole sign-off run, the flat timing across
-  both levels, the bus plan's hop table with a gate-level lockstep
-  simulation, and the scan shift simulation have not run.
+- Top: static IR drop 5.2% against 2% (the M7 straps into the partitions are
+  too sparse), five hub pins over the slew limit (up to 362 ps against
+  320), one shift-mode hold path at -2.6 ps (also in the flat run), port
+  skew of two readback registers (113 ps against 47), three M3 spacing
+  markers left by the router, and the eight partition scan inputs that the
+  equivalence checks compare with the RTL's direct wiring.
+- Top LVS: the GDS of r07 put the four flipped partitions below the die.
+  The stream script is fixed, but LVS has not run on the new GDS.
+- The partition's port budgets do not hold on the routed top (vote word
+  setup up to 192 ps against 150, candidate hold down to -13.6 ps); the flat
+  run closes on the partition's own slack.
+- `make signoff` has not run from a clean checkout.
 - The locked planned sizes are twice the specification's cell counts.
+- The top's ECO stage edits only on a negative hold slack: its one trial
+  edit did not route clean.
 
 ## Using it
 
@@ -72,9 +99,16 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make -j4 -O ci` | the test command: sign-off's function checks with mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make slice-place`, `make top-place` | one level through placement |
+| `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
+| `make signoff` | both levels from the sources to GDS, sign-off of the partition and then the top, and the project's own checks below; hours |
+| `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
+| `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
+| `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
+| `make targets` | utilization, channels, spine, SLVT share and the partition's ports on the final layouts |
 | `make fourstate` | the four-state simulation after reset |
+
+Each project check has a target with the suffix `-bad` (or `-cases`) that
+runs it on its bad inputs and passes only when the check fails there.
 
 `build/` holds every result and is not committed.
 
@@ -83,4 +117,6 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 - `doc/specification.rst`: the specification, with its floorplan and clocking
 - `doc/interface.rst`: ports, registers, resets
 - `doc/design_review.rst`: the review table
+- `doc/bus_plan.rst`, `doc/partition_budgets.rst`: the buses across the top
+  and the partition's port budgets, with tables generated from the layout
 - `runs/`: the run table and a record of each run that decided something
