@@ -38,4 +38,7 @@ random start states in every bench run, and record, which needed a first
      - 25,803, 33,522
 
 The run took 87 minutes on 4 cores beside the top's flow; gatesim, mutants
-and DRC were the longest checks.
+and DRC were the longest checks. A second whole run with the two rows
+removed (``signoff run signoff/htf_slice.toml -j 3``) ended with::
+
+    SIGNOFF PASS htf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

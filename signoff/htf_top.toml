@@ -28,6 +28,31 @@ lef = "build/htf_slice/htf_slice.lef"
 gds = "build/htf_slice/final.gds"
 lib = { SS = "build/htf_slice/htf_slice_SS.lib", TT = "build/htf_slice/htf_slice_TT.lib", FF = "build/htf_slice/htf_slice_FF.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["prdata[16]", "prdata[17]", "prdata[19]", "prdata[21]", "prdata[23]", "prdata[24]", "prdata[25]", "prdata[26]", "prdata[28]", "prdata[29]", "prdata[31]"]
+reason = "no register has a field above bit 15 but ID, whose value 0x48544601 holds these bits at 0"
+
+[[allow]]
+what = "constant_output"
+names = ["track_out_data[106]"]
+reason = "bit 4 of the record's column field; the field is 5 bits wide for up to 20 columns, and with 16 columns that bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, and the interface ignores bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the only writable register, SCAN_CONFIG, has fields at bits 3:0 and 15:8; its other bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["stub_in_data[12]", "stub_in_data[13]", "stub_in_data[14]", "stub_in_data[15]", "stub_in_data[16]", "stub_in_data[17]", "stub_in_data[18]", "stub_in_data[19]", "stub_in_data[20]", "stub_in_data[21]", "stub_in_data[22]", "stub_in_data[23]", "stub_in_data[24]", "stub_in_data[26]", "stub_in_data[27]", "stub_in_data[28]", "stub_in_data[29]", "stub_in_data[30]", "stub_in_data[31]", "stub_in_data[32]", "stub_in_data[33]", "stub_in_data[34]"]
+reason = "bits 24:12 of a stub are reserved and ignored (bits 11:0 carry an end-of-event word's tag), and z bits 8:0 (word bits 34:26) do not change the z-bin (z + 2048) >> 9"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]

@@ -34,8 +34,8 @@ output-link block in the notch.
 
 ## Status
 
-The design is not signed off. The partition's whole sign-off run passes
-every check (r06). The top's whole run (r07) fails on the items in
+The design is not signed off. The partition's whole sign-off run ends in
+SIGNOFF PASS (r06). The top's whole run (r07) fails on the items in
 `signoff/pending`. Figures above come from the runs named, on the commits
 that `runs/README.rst` lists.
 
