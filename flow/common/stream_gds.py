@@ -42,11 +42,22 @@ for cell in layout.each_cell():
 # drawn twice.
 block_options = db.LoadLayoutOptions()
 block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+# The block's via cells keep names of their own, since a DEF reader can give
+# a different array the same name.
 for path in gds_files:
     if os.path.realpath(path).startswith(kit_root):
         layout.read(path)
-    else:
-        layout.read(path, block_options)
+        continue
+    block = db.Layout()
+    block.read(path)
+    prefix = os.path.splitext(os.path.basename(path))[0]
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = f"{block.top_cell().name}_{cell.name}"
+    renamed = f"{gds_path}.{prefix}.block.gds"
+    block.write(renamed)
+    layout.read(renamed, block_options)
+    os.remove(renamed)
 
 # BLOCK PLACEMENT
 # The DEF reader flips a block by the bounding box of its foreign cell, which
