@@ -79,8 +79,8 @@ flow's own final report shows five pins over the 320 ps slew limit, up to
 Sign-off
 --------
 
-The whole run (``signoff run signoff/htf_top.toml -j 8``, signoff 1.6d, 76
-minutes beside other work) ended with::
+The whole run (``signoff run signoff/htf_top.toml -j 8``, signoff 1.6d, about
+75 minutes beside other work) ended with::
 
     SIGNOFF FAIL htf_top (not signed off): 17 passed; failed: equiv, rtl, structure,
     crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels, record

@@ -29,7 +29,7 @@ output-link block in the notch.
 | static IR drop, partition | its 1% share | 0.50% (estimate: memories typical-only) | r06 |
 | static IR drop, top | its 2% share | 5.2% VDD, 5.3% VSS: missed | r07 |
 | partition power at the workload | | 76.1 mW (estimate) | r06 |
-| DRC, LVS | no error beyond a stock block's | partition: pass; top: see below | r06, r07 |
+| DRC, LVS | no error beyond a stock block's | partition: pass; top: LVS pass, DRC open | r06, r07 |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | r06, r07 |
 
 ## Status
@@ -80,8 +80,12 @@ Open (each is a row of `signoff/pending`):
   skew of two readback registers (113 ps against 47), three M3 spacing
   markers left by the router, and the eight partition scan inputs that the
   equivalence checks compare with the RTL's direct wiring.
-- Top LVS: the GDS of r07 put the four flipped partitions below the die.
-  The stream script is fixed, but LVS has not run on the new GDS.
+- Top DRC: 43,209 V6 spacing markers in the grid's M2-to-M7 via stacks,
+  and markers of the flipped partitions that the r07 GDS put below the die.
+  The stream script is fixed and sign-off's LVS of the top passes on the new
+  GDS; DRC has not run on it. The partition's GDS was written again by the
+  same fix, so the top's check of the levels waits for the partition's next
+  run.
 - The partition's port budgets do not hold on the routed top (vote word
   setup up to 192 ps against 150, candidate hold down to -13.6 ps); the flat
   run closes on the partition's own slack.
