@@ -26,8 +26,8 @@ set delay_buffer_ps 20.0
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 15
-# The routed top is extracted and repaired by ECO where hold at either
-# corner is under the floor.
+# The ECO stage lists hold paths under the floor on the routed, extracted
+# top and repairs those below zero.
 set eco_hold_floor 5
 set eco_hold_margin 10
 
