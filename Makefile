@@ -147,17 +147,22 @@ include tests/targets/targets.mk
 include tests/fourstate/fourstate.mk
 
 # SIGN-OFF
-# Both levels from the sources to GDS, then sign-off of the partition and of
-# the top, in that order since the top's check of the levels reads the
-# partition's run, then the project's own checks. The checks run on after a
-# failure, and the target fails if any did.
+# The partition from the sources to GDS and views; then the top's build
+# beside the partition's sign-off run; then the top's sign-off run, whose
+# check of the levels reads the partition's run, beside the project's own
+# checks. Everything runs on after a failure, and the target fails if
+# anything did. Each sign-off run takes $(THREADS) threads, the top's
+# detailed routing $(ROUTE_THREADS).
 SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad partition-budgets partition-budgets-bad bus-plan bus-plan-bad \
   scan-shift scan-shift-bad lockstep lockstep-bad targets targets-bad fourstate fourstate-cases
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) slice-gds slice-views
-	$(MAKE) top-synth top-gds
-	$(MAKE) slice-signoff
-	$(MAKE) top-signoff
+	status=0; \
+	$(MAKE) -k -j2 top-gds slice-signoff || status=1; \
+	$(MAKE) -k -j2 top-signoff signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks:
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS)

@@ -91,10 +91,10 @@ from = ["u_slice*.cand_data[17]", "u_slice*.cand_data[37]"]
 reason = "bit 4 of the column field of each candidate slot is zero at 16 columns, so the partition ties it low and its view has no arc to it"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and stitched after global placement; the RTL ties scan_out[8] low and runs scan_in[0..7] straight to the partitions"
+reason = "scan flops are swapped in after synthesis and stitched after global placement; the RTL ties scan_out[8] low and runs scan_in[0..7] straight to the partitions, where the layout feeds each partition's first chain from the end of a chain of the top; a partition reads scan_in only through its scan flops' SI pins, which its scan enable (scan_en, held at 0) deselects, so that pin is held at 0 on both sides of the comparison"
 
 # Each partition draws its own power through the top grid: the figure is the
 # partition's power at the sustained workload (run r04).

@@ -46,9 +46,22 @@ proc read_slice_libs {corners} {
 # The flow leaves the test controls free, so that repair buffers the scan
 # enable to every flop and the shift paths are timed too. The sign-off
 # modes hold them by case analysis.
+#
+# The reset inputs have no hold check in func mode, but shift mode times
+# their hold from the mean clock arrival, as every other input, since test
+# mode passes them on. Run r07 missed that hold by 2.6 ps at FF on presetn,
+# a path that the flow had never timed. The flow gives both resets the
+# shift mode's arrival, and bounds them by one core period counted with
+# the clock latency, which the arrival now holds, in place of func mode's
+# bound without it; so hold repair covers them too.
 proc read_top_sdc {} {
   read_flow_sdc constraints/htf_top_func.sdc $::scan_enable_port
   unset_case_analysis [get_ports $::test_mode_port]
+  set resets [get_ports {rst_n presetn}]
+  unset_path_exceptions -from $resets
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
+  set_max_delay 943 -from $resets
 }
 
 # Clock pin to register latency of the partition at a corner, the mean of

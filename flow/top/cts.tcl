@@ -223,31 +223,37 @@ dict for {net_name sinks} $hand_sinks {
     }
   }
 }
-set removed 0
-while {1} {
-  set idle {}
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
-      continue
+# Buffers left without a load are taken out, until none is left
+proc remove_idle_buffers {} {
+  global block
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend idle $inst
+      }
     }
-    set net [$output getNet]
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-      lappend idle $inst
+    if {![llength $idle]} {
+      break
+    }
+    foreach inst $idle {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
     }
   }
-  if {![llength $idle]} {
-    break
-  }
-  foreach inst $idle {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-  }
+  return $removed
 }
+set removed [remove_idle_buffers]
 puts "tree builder buffers taken off the trunk and branches: $removed"
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_balance.txt
@@ -327,6 +333,120 @@ foreach ram $rams {
 set ::clock_tree_built 1
 read_top_sdc
 estimate_parasitics -placement
+
+# LATE GATED SUBTREES
+# The builder gives a clock gate with many registers a subtree of its own
+# below the gate and leaves it unbalanced: in run r07 the readback's capture
+# registers, three buffers below their gate, came 113 ps after the mean
+# arrival of the port registers at SS, against the port skew limit of 47.
+# Behind most gates the registers lag the tap's ungated registers by one
+# leaf buffer and the gate, about 80 ps. A gate whose registers lag by
+# more than one level beyond the median gate of its tap takes its clock
+# from one level further up the tap's tree for each 30 ps (one level of the
+# tree at SS) of that excess, never from above the tap. Lifting every gate
+# to the ungated registers' time instead (a trial at the clock tree of run
+# r08) left hold misses at 2,460 endpoints, down to -188 ps, that hold
+# repair could not mend with 7,000 buffers.
+proc register_arrivals {corner} {
+  global clock_port
+  set by_inst {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_port] {
+    set inst_name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    dict set by_inst $inst_name [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  return $by_inst
+}
+
+# Registers below a clock net, through buffers and gates
+proc subtree_registers {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend names {*}[subtree_registers [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend names {*}[subtree_registers [[$inst findITerm GCLK] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc lift_late_gates {corner} {
+  global group_members block delay_buffer_ps
+  set by_inst [register_arrivals $corner]
+  set level_ps [expr {1.5 * $delay_buffer_ps}]
+  set lifted 0
+  dict for {group members} $group_members {
+    set times {}
+    foreach name $members {
+      if {[dict exists $by_inst $name]} {
+        lappend times [dict get $by_inst $name]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set tap_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set lags {}
+    foreach name $members {
+      set gate [$block findInst $name]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set gated {}
+      foreach register [subtree_registers [[$gate findITerm GCLK] getNet]] {
+        if {[dict exists $by_inst $register]} {
+          lappend gated [dict get $by_inst $register]
+        }
+      }
+      if {[llength $gated]} {
+        dict set lags $name [list [llength $gated] [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - $tap_mean}]]
+      }
+    }
+    if {![dict size $lags]} {
+      continue
+    }
+    set sorted [lsort -real [lmap {name entry} $lags {lindex $entry 1}]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    dict for {name entry} $lags {
+      lassign $entry count lag
+      set levels [expr {int(round(($lag - $median) / $level_ps))}]
+      if {$levels < 2} {
+        continue
+      }
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      set moved 0
+      while {$moved < $levels} {
+        set driver [driver_inst [$clock_pin getNet]]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+            || [string match clk_tap_* [$driver getName]]} {
+          break
+        }
+        set upper [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        incr moved
+      }
+      if {$moved} {
+        incr lifted
+        puts [format "%s: %d registers %.1f ps behind tap %s, the median gate's %.1f, clock taken %d levels up" \
+          $name $count $lag $group $median $moved]
+      }
+    }
+  }
+  return $lifted
+}
+set lifted [lift_late_gates SS]
+puts "clock gates lifted: $lifted, buffers left idle and taken out: [remove_idle_buffers]"
+if {$lifted} {
+  estimate_parasitics -placement
+}
 
 # A new buffer beside the named one drives it from the net it was on.
 proc insert_ahead {name cell new_name} {

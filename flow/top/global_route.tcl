@@ -26,8 +26,10 @@ write_stage_summary $report_dir/global_route_before_repair.txt "global route, be
 
 # REPAIR ON ROUTED WIRES
 # Each repair moves cells, and only the nets that the legalizer touched are
-# routed again.
-repair_design
+# routed again. Extraction after detailed routing read up to 13% more slew
+# than these estimates on the hub's long buffered hops (run r07: 362 ps
+# against the limit of 320), so repair aims 30% under the limits.
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

@@ -12,14 +12,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # Rails on M1 and M2 feed up to M7 straps, which also cross every
 # partition. M8 and M9 carry the supply across the die and hold its pins.
+#
+# Sign-off's drop analysis of run r07 read 5.2% against the top's 2%. With
+# the top's layers made ideal one at a time, M8 held 1.8 points and the
+# partitions' M6 pins between the top's M7 straps 3.2: the solver feeds a
+# partition's pin from near its middle, and there the M7 straps of r07 fell
+# up to 5.4 um to the side. Now the M7 pitch is a twelfth of the partition
+# column pitch (120.96 um), so that a VDD and VSS pair of straps stands
+# over the middle of every partition, and M8 and M9 are four times as
+# dense. The same analysis of this grid at the floorplan, with the
+# partitions' power, gave 1.43% on VDD and on VSS.
+#
+# The kit's V6 rule wants 45 nm between cuts: every connection through V6
+# has a cut pitch that gives it (r07's M2 to M7 stacks broke it 43,209
+# times).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.08 -offset 6.732
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 # The deck wants vias above M6 wider apart than pdngen puts them.
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
