@@ -29,10 +29,16 @@ if {![info exists ::timing_view] || !$::timing_view} {
 set_load 8 $data_outputs
 
 # PORT BUDGETS
-# Half the shift period on each side of the boundary.
+# Half the shift period on each side of the boundary, with the functional
+# mode's minimums, since the hops are the same. The last chain's scan_out
+# runs along the spine to a top scan output, whose own budget takes half
+# the period: the routed top of run r07 gave that hop up to 5,542 ps, so
+# scan_out gets 5,800 and the partition keeps 4,172 ps for its side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 5000 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_input_delay {*}$outside -min -20 $data_inputs
+set_output_delay {*}$outside -max 5000 [get_ports {cand_data[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {cand_data[*]}]
+set_output_delay {*}$outside -max 5800 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

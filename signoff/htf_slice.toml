@@ -34,22 +34,43 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after global placement; the RTL ties scan_out low"
 
 # PORT BUDGETS
-# Derived in the functional SDC from the stations at the pair's pins.
+# Set in the functional SDC from the routed top's hops in all eight
+# placements, with margin.
 [[timing.port]]
-name = ["rst_n", "vote_valid", "vote_word*", "slice_id*", "scan_en", "test_mode", "scan_in*"]
+name = ["rst_n", "vote_valid", "vote_word*", "slice_id*", "scan_en", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [-0.02, 0.25]
 
 [[timing.port]]
-name = ["cand_data*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-output_ns = [0.0, 0.15]
+input_ns = [-0.02, 0.45]
+
+[[timing.port]]
+name = ["cand_data*"]
+modes = ["func"]
+output_ns = [-0.03, 0.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [-0.02, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["cand_data*"]
+modes = ["shift"]
+output_ns = [-0.03, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.8]
 
 [[timing.port]]
 name = ["*"]
