@@ -49,6 +49,11 @@ set scan_enable_port scan_en
 set clock_buffers {BUFx4 BUFx8 BUFx12}
 set clock_root_buffer BUFx12
 set clock_wire_length 50
+# Registers next to the ports, whose clock arrival sign-off holds within 5%
+# of the period (47 ps) of the mean, and the lag that lifts one of them by
+# one level of the tree (a level near the leaves is about 20 ps at SS)
+set port_register_pattern {^(word|rst_n_q|slice_index|cand_data)(\\\[|_|\$)}
+set port_register_lag_ps 20.0
 
 # TIMING REPAIR
 # Both corners are loaded from the clock tree on. The margins cover the gap

@@ -31,6 +31,69 @@ repair_clock_nets -max_wire_length $clock_wire_length
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.txt
 
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival at the registers, and
+# sign-off holds every port register within 47 ps of it. With the budgets of
+# commit 99172c7 the builder hung 33 input registers one level deeper than
+# the rest: 56 ps after the mean at SS, extracted. A port register that lags
+# the mean by a level or more takes its clock from the input of its leaf
+# buffer, one level up for each level of lag.
+set ::clock_tree_built 1
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set arrivals {}
+set clock_pins {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_port] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set name [[$iterm getInst] getName]
+  dict set arrivals $name [sta::time_sta_ui [dict get $corners SS]]
+  dict set clock_pins $name $iterm
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set lifted 0
+dict for {name arrival} $arrivals {
+  if {![regexp $port_register_pattern $name]} {
+    continue
+  }
+  set levels [expr {int(round(($arrival - $mean) / $port_register_lag_ps))}]
+  set clock_pin [dict get $clock_pins $name]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    if {$level == 0} {
+      incr lifted
+    }
+  }
+}
+# A leaf buffer left without a load is taken out.
+set idle 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr idle
+  }
+}
+puts [format "port registers lifted up the tree: %d (mean arrival %.1f ps at SS), idle buffers taken out: %d" \
+  $lifted $mean $idle]
+estimate_parasitics -placement
+
 # PORT BUDGETS ON THE TREE
 # The SDC is read again with the tree built, so that the port delays count
 # from the mean clock arrival at the registers.
