@@ -104,7 +104,7 @@ proc sdc_delay {direction words} {
         set sides min
       }
       default {
-        if {[string match -* $word]} {
+        if {[string match -* $word] && ![string is double -strict $word]} {
           error "set_${direction}_delay $word is not handled"
         }
         lappend rest $word

@@ -15,12 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # Sign-off's drop analysis of run r07 read 5.2% against the top's 2%. With
 # the top's layers made ideal one at a time, M8 held 1.8 points and the
-# partitions' M6 pins between the top's M7 straps 3.2: the solver feeds a
-# partition's pin from near its middle, and there the M7 straps of r07 fell
-# up to 5.4 um to the side. Now the M7 pitch is a twelfth of the partition
-# column pitch (120.96 um), so that a VDD and VSS pair of straps stands
-# over the middle of every partition, and M8 and M9 are four times as
-# dense. The same analysis of this grid at the floorplan, with the
+# partitions' M6 pins between the top's M7 straps 3.2. The drop of each
+# column pair followed the distance from the partitions' middle to the
+# nearest M7 strap (up to 4.3 um in r07), so the solver appears to feed a
+# partition's pins near their middle. Now the M7 pitch is a twelfth of the
+# partition column pitch (120.96 um), so that a VDD and VSS pair of straps
+# stands over the middle of every partition, and M8 and M9 are four times
+# as dense. The same analysis of this grid at the floorplan, with the
 # partitions' power, gave 1.43% on VDD and on VSS.
 #
 # The kit's V6 rule wants 45 nm between cuts: every connection through V6
