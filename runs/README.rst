@@ -98,13 +98,35 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 3 markers
      - 4,060
      - 26,812
+   * - r08
+     - htf_slice
+     - 99172c7
+     - sign-off (make signoff, clean checkout)
+     - +27.7
+     - 0
+     - +15.8
+     - 0
+     - 0 markers, DRC pass
+     - 4,651
+     - 33,503
+   * - r08
+     - htf_top
+     - 99172c7
+     - sign-off (make signoff, clean checkout)
+     - +25.6
+     - 0
+     - +6.2
+     - 0
+     - 0 markers, DRC pass
+     - 3,999
+     - 25,860
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``.
+``r07_top_final.rst``, ``r08_signoff.rst``.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
-it; runs r04 to r07 are built from it.
+it; runs r04 to r08 are built from it.
 
 Outlines at 52% partition utilization (r04, r05): the partition is
 113.00 x 147.42 um (16,659 um2 outline, 16,096 um2 core); the die is an L of

@@ -35,48 +35,64 @@ report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.txt
 # The port budgets count from the mean clock arrival at the registers, and
 # sign-off holds every port register within 47 ps of it. With the budgets of
 # commit 99172c7 the builder hung 33 input registers one level deeper than
-# the rest: 56 ps after the mean at SS, extracted. A port register that lags
-# the mean by a level or more takes its clock from the input of its leaf
-# buffer, one level up for each level of lag.
+# the rest: 56 ps after the mean at SS, extracted (run r08). The leaf buffer
+# of port registers that lag the mean takes its input from one level further
+# up the tree for each level of their mean lag, and keeps driving them.
+# Hanging the registers themselves on the upper net (commit 85c9f3d) met the
+# port skew but left their clock slew at 118 ps against 60.
 set ::clock_tree_built 1
 read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
 estimate_parasitics -placement
 set block [ord::get_db_block]
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set arrivals {}
-set clock_pins {}
+set leaf_lags {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_port] {
+  dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [sta::time_sta_ui [dict get $corners SS]]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_port] {
   set iterm [sta::sta_to_db_pin $pin]
   set name [[$iterm getInst] getName]
-  dict set arrivals $name [sta::time_sta_ui [dict get $corners SS]]
-  dict set clock_pins $name $iterm
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set lifted 0
-dict for {name arrival} $arrivals {
   if {![regexp $port_register_pattern $name]} {
     continue
   }
-  set levels [expr {int(round(($arrival - $mean) / $port_register_lag_ps))}]
-  set clock_pin [dict get $clock_pins $name]
-  for {set level 0} {$level < $levels} {incr level} {
-    set driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+  set leaf [clock_driver [$iterm getNet]]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  dict lappend leaf_lags [$leaf getName] [expr {[dict get $arrivals $name] - $mean}]
+}
+set lifted 0
+dict for {leaf_name lags} $leaf_lags {
+  set lag [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+  set levels [expr {int(round($lag / $port_register_lag_ps))}]
+  set input [[$block findInst $leaf_name] findITerm A]
+  set moved 0
+  while {$moved < $levels} {
+    set driver [clock_driver [$input getNet]]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
     set upper [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    if {$level == 0} {
-      incr lifted
-    }
+    $input disconnect
+    $input connect $upper
+    incr moved
+  }
+  if {$moved} {
+    incr lifted
+    puts [format "%s: %d port registers %.1f ps after the mean, input taken %d levels up" \
+      $leaf_name [llength $lags] $lag $moved]
   }
 }
-# A leaf buffer left without a load is taken out.
+# A buffer left without a load is taken out.
 set idle 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -90,7 +106,7 @@ foreach inst [$block getInsts] {
     incr idle
   }
 }
-puts [format "port registers lifted up the tree: %d (mean arrival %.1f ps at SS), idle buffers taken out: %d" \
+puts [format "leaf buffers of port registers lifted: %d (mean arrival %.1f ps at SS), idle buffers taken out: %d" \
   $lifted $mean $idle]
 estimate_parasitics -placement
 

@@ -9,35 +9,54 @@ across slices and sends up to eight track records per event, each with one
 stub per layer attached. The top (`htf_top`) is an L of 640 x 320 um with the
 output-link block in the notch.
 
-![Top level after detailed route and extraction, run r07](runs/r07_top_final.png)
+![Top level after detailed route, run r08 (M9 straps drawn over the partitions)](runs/r08_top_final.png)
 
 ## Targets and results
 
+Run r08 is `make signoff` on a clean checkout of commit 99172c7: both levels
+from the RTL (frozen at bec9714) to GDS, both whole sign-off runs and the
+project's own checks. Its record is `runs/r08_signoff.rst`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +18.5 ps (SS), hold +19.9 ps (FF), sign-off's timing | r06 |
-| core clock at SS, top | 943 ps | setup +28.8 ps (SS), hold +23.6 ps (SS) and +4.0 ps (FF), flow's extraction; sign-off: every mode and corner met but one shift-mode hold path at FF, -2.6 ps | r07 |
-| flat timing across both levels | no negative slack | func: setup +18.5 ps, hold +4.0 ps; shift: hold -2.6 ps at FF | r07 |
-| event throughput (testbench workload) | at most 477 cycles per event | 477 | r06, r07 |
-| latency, first stub to last record | at most 1431 cycles | 776 | r06, r07 |
-| partition size | about 24,000 cells, 16 SRAMs | 25,803 synthesized, 33,522 placed, 16 SRAMs | r06 |
-| top size | about 18,000 cells, 6 SRAMs | 21,132 synthesized, 26,812 placed, 6 SRAMs | r01, r07 |
-| whole design | about 210,000 cells, 134 SRAMs | 227,548 synthesized, 294,988 placed, 134 SRAMs | r01, r07 |
-| partition utilization | 52% | 52.5% placed, 56.9% after the tree and repair | r06 |
-| channels between partitions | at most 12 um | 7.96 um | r07 |
-| SLVT share | at most 32% | 0% | r07 |
-| static IR drop, partition | its 1% share | 0.50% (estimate: memories typical-only) | r06 |
-| static IR drop, top | its 2% share | 5.2% VDD, 5.3% VSS: missed | r07 |
-| partition power at the workload | | 76.1 mW (estimate) | r06 |
-| DRC, LVS | no error beyond a stock block's | partition: pass; top: LVS pass, DRC open | r06, r07 |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | r06, r07 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +27.7 ps (SS), hold +15.8 ps (FF), sign-off's timing | r08 |
+| core clock at SS, top | 943 ps | sign-off's timing passes in both modes at SS, TT and FF; flow: setup +25.6 ps (SS), hold +20.2 ps (SS) and +6.2 ps (FF) | r08 |
+| flat timing across both levels | no negative slack | func: setup +25.6 ps, hold +6.2 ps (FF); shift: hold +6.2 ps (FF) | r08 |
+| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.1 ps (vote word hold) | r08 |
+| event throughput (testbench workload) | at most 477 cycles per event | 477 | r08 |
+| latency, first stub to last record | at most 1431 cycles | 776 | r08 |
+| partition size | about 24,000 cells, 16 SRAMs | 25,803 synthesized, 33,503 placed, 16 SRAMs | r08 |
+| top size | about 18,000 cells, 6 SRAMs | 21,166 synthesized, 25,860 placed, 6 SRAMs | r08 |
+| whole design | about 210,000 cells, 134 SRAMs | 227,590 synthesized, 293,884 placed, 134 SRAMs | r08 |
+| partition utilization | 52% | 52.5% placed, 57.0% after the tree and repair | r08 |
+| channels between partitions | at most 12 um | 7.96 um | r08 |
+| SLVT share | at most 32% | 0% | r08 |
+| static IR drop, partition | its 1% share | 0.48% VDD, 0.47% VSS (estimate: memories typical-only) | r08 |
+| static IR drop, top | its 2% share | 1.45% VDD, 1.73% VSS | r08 |
+| partition power at the workload | | 76.1 mW (estimate) | r08 |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | r08 |
+| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r08 |
 
 ## Status
 
-The design is not signed off. The partition's whole sign-off run ends in
-SIGNOFF PASS (r06). The top's whole run (r07) fails on the items in
-`signoff/pending`. Figures above come from the runs named, on the commits
-that `runs/README.rst` lists.
+The design is not signed off. In r08 every check of both levels passed
+except these, each a row of `signoff/pending`:
+
+- Partition: port skew at SS, 33 of the 99 port registers (the vote word's
+  input registers) 56 ps after the mean clock arrival against 47 ps. A first
+  fix hung those registers higher up the tree (commit 85c9f3d); built in the
+  working tree, that partition met port skew but its whole run failed on
+  their clock slew (118 ps against 60) and on two data pins over the slew
+  limit (357 ps against 320). The flow now lifts the registers' leaf buffers
+  instead, which keep driving them: at the clock tree of the same placement
+  no port register is more than 40 ps off the mean and their clock slew is
+  about 19 ps (estimated wires). That partition has not been routed or run
+  through sign-off yet, nor built from a clean checkout, and the top has not
+  been built on it.
+- Top: port skew of one hub register at SS (52 ps against 47; r07 had
+  113 ps); the check of the levels, since the partition's run failed; the
+  recorded figures, which wait for a passing run.
+- The locked planned sizes are twice the specification's cell counts.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -50,14 +69,15 @@ Closed:
   the whole RTL at full size (16 columns, 134 memories); a reference model
   and a self-checking testbench of twelve runs written from the
   specification.
-- Both levels to GDS with the flow in `flow/` (partition r04, top r07), the
-  partition's abstract and its timing views written one corner at a time.
-- The partition's sign-off: every check passes, with gatesim from zeros,
-  ones and random start states, DRC, LVS, IR drop and the recorded figures
-  (r06).
-- At the top: lock, design, size, placement, grid, bench, coverage, gatesim,
-  crossings, power, corners, parasitics, constraints, SDC, exceptions and
-  macros pass (r07).
+- `make signoff` from a clean checkout (r08): both levels to GDS, the
+  partition's abstract and its timing views written one corner at a time,
+  both whole sign-off runs, the project's checks.
+- Top, r08: static IR drop within its share after the grid was rebuilt
+  (1.73%; r07: 5.2%), DRC clean (r07: 43,209 V6 spacing markers), no router
+  marker, no slew over the limit, hold met in shift
+  mode, LVS, equivalence with the RTL (each partition's first scan input,
+  rewired by the layout, held at 0 in the comparison as the scan enable
+  is), gatesim, bench, coverage, mutants.
 - Scan shift through every chain of the partition (4 chains, 4,949 flops),
   the top (9 chains, 4,747 flops) and the assembled top (9 chains, 44,339
   flops) on the routed netlists; lockstep of the eight partitions in a
@@ -65,34 +85,20 @@ Closed:
   and 8,982 candidate rows, each in the same cycle at every copy, with the
   track records equal to the RTL's). Each check fails on its bad netlists.
 - Flat timing of both levels' routed netlists and parasitics, each copy by
-  its path, in both modes at SS and FF; the bus plan's hop table from the
-  routed top; the targets that sign-off does not measure (utilization,
-  channels, spine, ports facing the spine, abstract layers, SLVT share).
+  its path, in both modes at SS and FF; the partition budgets checked on it;
+  the bus plan's hop table from the routed top; the targets that sign-off
+  does not measure (utilization, channels, spine, ports facing the spine,
+  abstract layers, SLVT share).
 - Coverage in CI on both levels; the four-state reset simulation; the
   floorplan, scan and constraint checks of CI. Each project check is seen to
   fail on its bad inputs under `tests/cases`.
 
-Open (each is a row of `signoff/pending`):
+Open:
 
-- Top: static IR drop 5.2% against 2% (the M7 straps into the partitions are
-  too sparse), five hub pins over the slew limit (up to 362 ps against
-  320), one shift-mode hold path at -2.6 ps (also in the flat run), port
-  skew of two readback registers (113 ps against 47), three M3 spacing
-  markers left by the router, and the eight partition scan inputs that the
-  equivalence checks compare with the RTL's direct wiring.
-- Top DRC: 43,209 V6 spacing markers in the grid's M2-to-M7 via stacks,
-  and markers of the flipped partitions that the r07 GDS put below the die.
-  The stream script is fixed and sign-off's LVS of the top passes on the new
-  GDS; DRC has not run on it. The partition's GDS was written again by the
-  same fix, so the top's check of the levels waits for the partition's next
-  run.
-- The partition's port budgets do not hold on the routed top (vote word
-  setup up to 192 ps against 150, candidate hold down to -13.6 ps); the flat
-  run closes on the partition's own slack.
-- `make signoff` has not run from a clean checkout.
-- The locked planned sizes are twice the specification's cell counts.
+- The rows above. The next step is a clean `make signoff` of the current
+  commit, with the partition's slew repaired.
 - The top's ECO stage edits only on a negative hold slack: its one trial
-  edit did not route clean.
+  edit did not route clean. r08 needed no edit.
 
 ## Using it
 
@@ -104,7 +110,7 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make signoff` | both levels from the sources to GDS, sign-off of the partition and then the top, and the project's own checks below; hours |
+| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks below; about four hours on this machine (r08) |
 | `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
 | `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
 | `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
