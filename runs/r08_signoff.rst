@@ -140,10 +140,16 @@ port skew, but failed the clock slew at TT (the 33 registers at 118 ps,
 against 60) and the slew limit on two data pins at SS (place2247/A 356.7 ps,
 place2250/Y 354.6 ps, against 320).
 
-The flow now lifts the leaf buffer of such registers instead (commit after
-85c9f3d), so that a buffer still drives them. On the same placement, at the
+The flow now lifts the leaf buffer of such registers instead (commit
+ca60fce), so that a buffer still drives them. On the same placement, at the
 clock tree with estimated wires, five leaf buffers with the 33 registers
-took their input three levels up; no port register is more than 40 ps off
-the mean, and their clock slew is about 19 ps against about 114 ps with the
-first fix. That partition has not been routed or signed off yet, and the top
-has not been built on it.
+took their input three levels up. The partition built with it in the working
+tree (not a clean checkout) routed with no marker, setup +6.2 ps and hold
++16.6 ps (FF) in the flow. Its whole sign-off run, started at the end of the
+session, had these results when this was written: clocks passes (port skew
+and clock slew at every corner), as do slack, corners, routing (no marker),
+LVS, equivalence, crossings, constraints and power; electrical fails on two
+data pins over the slew limit at SS (_34342_/Y 327.9 ps, _34296_/Y
+326.4 ps, against 320 ps). The rest of that run (IR, DRC, gatesim, bench,
+coverage, mutants, record) had not finished. The top has not been built on
+that partition.

@@ -48,11 +48,11 @@ except these, each a row of `signoff/pending`:
   working tree, that partition met port skew but its whole run failed on
   their clock slew (118 ps against 60) and on two data pins over the slew
   limit (357 ps against 320). The flow now lifts the registers' leaf buffers
-  instead, which keep driving them: at the clock tree of the same placement
-  no port register is more than 40 ps off the mean and their clock slew is
-  about 19 ps (estimated wires). That partition has not been routed or run
-  through sign-off yet, nor built from a clean checkout, and the top has not
-  been built on it.
+  instead, which keep driving them (ca60fce). Built in the working tree, that
+  partition passes port skew and clock slew in sign-off, and fails the slew
+  limit on two data pins at SS (328 ps against 320); the rest of its whole
+  run had not finished at the end of the session. It has not been built
+  from a clean checkout, and the top has not been built on it.
 - Top: port skew of one hub register at SS (52 ps against 47; r07 had
   113 ps); the check of the levels, since the partition's run failed; the
   recorded figures, which wait for a passing run.
