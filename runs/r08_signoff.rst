@@ -145,11 +145,12 @@ ca60fce), so that a buffer still drives them. On the same placement, at the
 clock tree with estimated wires, five leaf buffers with the 33 registers
 took their input three levels up. The partition built with it in the working
 tree (not a clean checkout) routed with no marker, setup +6.2 ps and hold
-+16.6 ps (FF) in the flow. Its whole sign-off run, started at the end of the
-session, had these results when this was written: clocks passes (port skew
-and clock slew at every corner), as do slack, corners, routing (no marker),
-LVS, equivalence, crossings, constraints and power; electrical fails on two
-data pins over the slew limit at SS (_34342_/Y 327.9 ps, _34296_/Y
-326.4 ps, against 320 ps). The rest of that run (IR, DRC, gatesim, bench,
-coverage, mutants, record) had not finished. The top has not been built on
-that partition.
++16.6 ps (FF) in the flow. Its whole sign-off run (signoff 1.6d, 84
+minutes) passed 26 checks, clocks among them (port skew and clock slew at
+every corner), and slack, DRC, LVS, IR drop, equivalence, gatesim, bench,
+coverage, mutants and the recorded figures. Electrical failed on two data
+pins over the slew limit at SS (_34342_/Y 327.9 ps, _34296_/Y 326.4 ps,
+against 320 ps), now a row of the pending list; the run also flagged the
+pending row of the port skew it no longer missed, which has been removed.
+With the pending list as it stands the run's verdict would be OPEN, not
+PASS. The top has not been built on that partition.

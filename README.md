@@ -49,10 +49,10 @@ except these, each a row of `signoff/pending`:
   their clock slew (118 ps against 60) and on two data pins over the slew
   limit (357 ps against 320). The flow now lifts the registers' leaf buffers
   instead, which keep driving them (ca60fce). Built in the working tree, that
-  partition passes port skew and clock slew in sign-off, and fails the slew
-  limit on two data pins at SS (328 ps against 320); the rest of its whole
-  run had not finished at the end of the session. It has not been built
-  from a clean checkout, and the top has not been built on it.
+  partition's whole run passes every check, port skew and clock slew among
+  them, but electrical: two data pins over the slew limit at SS (328 ps
+  against 320). It has not been built from a clean checkout, and the top
+  has not been built on it.
 - Top: port skew of one hub register at SS (52 ps against 47; r07 had
   113 ps); the check of the levels, since the partition's run failed; the
   recorded figures, which wait for a passing run.
