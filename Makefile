@@ -1,6 +1,6 @@
 include flow/common/kit.mk
 
-.PHONY: all ci slice-synth slice-place slice-cts slice-global-route slice-route slice-final slice-gds \
+.PHONY: all ci slice-synth slice-place slice-cts slice-global-route slice-route slice-eco slice-final slice-gds \
   slice-views slice-signoff ci-slice early-slice check-slice-floorplan check-slice-cases
 all: slice-gds slice-views
 
@@ -20,6 +20,7 @@ slice-place: $(SLICE_BUILD)/placed.odb $(SLICE_BUILD)/placed.png
 slice-cts: $(SLICE_BUILD)/7_cts.odb
 slice-global-route: $(SLICE_BUILD)/8_global_route.odb
 slice-route: $(SLICE_BUILD)/9_detail_route.odb
+slice-eco: $(SLICE_BUILD)/10_eco.odb
 slice-final: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.png
 slice-gds: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_BUILD)/htf_slice.lef $(SLICE_LIBS)
@@ -80,8 +81,21 @@ $(SLICE_BUILD)/9_detail_route.odb: $(SLICE_BUILD)/detail_route.stamp
 	$(call run_stage,BUILD_DIR=$(SLICE_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -exit flow/slice/detail_route.tcl,$(SLICE_BUILD)/logs/9_detail_route.log)
 	@cat $(SLICE_BUILD)/reports/detail_route_summary.txt
 
-$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/9_detail_route.odb FORCE
-	@$(STAMP) $@ $(SLICE_BUILD)/9_detail_route.odb flow/slice/finish.tcl $(SLICE_FUNC_SDC) $(SLICE_COMMON)
+# ECO on the routed, extracted partition
+$(SLICE_BUILD)/route_extract.stamp: $(SLICE_BUILD)/9_detail_route.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/9_detail_route.odb flow/common/route_extract.tcl $(SLICE_COMMON)
+$(SLICE_BUILD)/9_detail_route.spef: $(SLICE_BUILD)/route_extract.stamp
+	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/common/route_extract.tcl,$(SLICE_BUILD)/logs/10_route_extract.log)
+
+$(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/9_detail_route.odb $(SLICE_BUILD)/9_detail_route.spef FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/9_detail_route.odb $(SLICE_BUILD)/9_detail_route.spef flow/slice/eco.tcl \
+	  flow/common/eco.tcl $(SLICE_FUNC_SDC) $(SLICE_COMMON)
+$(SLICE_BUILD)/10_eco.odb: $(SLICE_BUILD)/eco.stamp
+	$(call run_stage,$(SLICE_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit flow/slice/eco.tcl,$(SLICE_BUILD)/logs/10_eco.log)
+	@cat $(SLICE_BUILD)/reports/eco_summary.txt
+
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/10_eco.odb FORCE
+	@$(STAMP) $@ $(SLICE_BUILD)/10_eco.odb flow/slice/finish.tcl $(SLICE_FUNC_SDC) $(SLICE_COMMON)
 $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef &: $(SLICE_BUILD)/final.stamp
 	$(call run_stage,$(SLICE_ENV) $(OPENROAD) -exit flow/slice/finish.tcl,$(SLICE_BUILD)/logs/10_final.log)
 	@cat $(SLICE_BUILD)/reports/final_summary.txt
@@ -104,8 +118,10 @@ $(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.def scripts/layout_image.py
 	$(call run_stage,$(KLAYOUT_PYTHON) scripts/layout_image.py $< $@,$(SLICE_BUILD)/logs/image_$*.log)
 
 # SIGN-OFF
+# SIGNOFF_RECORD=--record writes a run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v
-	signoff run signoff/htf_slice.toml --out build/signoff/htf_slice -j $(THREADS)
+	signoff run signoff/htf_slice.toml --out build/signoff/htf_slice -j $(THREADS) $(SIGNOFF_RECORD)
 
 # PARTITION CHECKS
 # Each case of tests/cases damages a copy of the placed design, or brings its
@@ -154,9 +170,10 @@ include tests/fourstate/fourstate.mk
 # anything did. Each sign-off run takes $(THREADS) threads, the top's
 # detailed routing $(ROUTE_THREADS).
 SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad partition-budgets partition-budgets-bad bus-plan bus-plan-bad \
-  scan-shift scan-shift-bad lockstep lockstep-bad targets targets-bad fourstate fourstate-cases
+  scan-shift scan-shift-bad lockstep lockstep-bad targets targets-bad fourstate fourstate-cases \
+  cell-breakdown cell-breakdown-bad
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks cell-breakdown cell-breakdown-bad
 signoff:
 	$(MAKE) slice-gds slice-views
 	status=0; \
@@ -166,3 +183,31 @@ signoff:
 
 signoff-checks:
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS)
+
+# PLACED CELLS BY CLASS
+# The table in doc/ is generated from both levels' final databases. RUN_NAME
+# names the run in its first line.
+RUN_NAME ?= a local build
+CELL_BREAKDOWN = BUILD_DIR=$(1) OUT=$(2) $(OPENROAD) -exit scripts/cell_breakdown.tcl
+
+cell-breakdown: $(SLICE_BUILD)/final.odb $(TOP_BUILD)/final.odb scripts/cell_breakdown.tcl
+	@mkdir -p build/breakdown
+	$(call run_stage,$(call CELL_BREAKDOWN,$(SLICE_BUILD),build/breakdown/htf_slice.txt),build/breakdown/htf_slice.log)
+	$(call run_stage,$(call CELL_BREAKDOWN,$(TOP_BUILD),build/breakdown/htf_top.txt),build/breakdown/htf_top.log)
+	$(call run_stage,TABLE=doc/cell_breakdown_table.rst PARTITION=build/breakdown/htf_slice.txt \
+	  TOP=build/breakdown/htf_top.txt RUN="$(RUN_NAME)" $(OPENROAD) -exit scripts/cell_breakdown.tcl,build/breakdown/table.log)
+	@grep -h "^count placed" build/breakdown/htf_slice.txt build/breakdown/htf_top.txt
+
+# The breakdown must fail on a level whose final database is missing.
+cell-breakdown-bad: $(SLICE_BUILD)/final.odb scripts/cell_breakdown.tcl
+	@rm -rf build/breakdown/no_final && mkdir -p build/breakdown/no_final
+	@for file in $(SLICE_BUILD)/*.odb; do ln -s $(abspath $$file) build/breakdown/no_final/; done
+	@rm build/breakdown/no_final/final.odb
+	@log=build/breakdown/no_final.log; \
+	if $(call CELL_BREAKDOWN,build/breakdown/no_final,build/breakdown/no_final.txt) > $$log 2>&1; then \
+	  echo "the breakdown passed a level without its final database"; exit 1; \
+	elif grep -q "database build/breakdown/no_final/final.odb is missing" $$log; then \
+	  echo "cell breakdown failed as expected: $$(grep -m1 'is missing' $$log)"; \
+	else \
+	  tail -5 $$log; echo "the breakdown failed for another reason"; exit 1; \
+	fi

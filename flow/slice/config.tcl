@@ -64,3 +64,12 @@ set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 25
 set slew_margin 20
+# Repair on global-routed wires aims further under the limits. Run s5's
+# extracted slew at two write-address pins of the memories (single INVx1
+# drivers 37 um below the macros' pins) came out 2% over 320 ps at SS, while
+# the 20% margin had passed them on the router's estimate.
+set route_slew_margin 30
+set route_cap_margin 20
+# The ECO stage edits the routed partition only where extraction shows a
+# miss, and then aims this far past the limits (percent, ps).
+set eco_margins [dict create slew 5 capacitance 5 setup 5 hold 10]

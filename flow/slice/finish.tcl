@@ -3,7 +3,7 @@ source flow/slice/config.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/10_eco.odb
 read_kit_libs $repair_corners [list $column_macro]
 set ::clock_tree_built 1
 read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port

@@ -22,7 +22,7 @@ write_stage_summary $report_dir/global_route_before_repair.txt "global route, be
 # REPAIR ON ROUTED WIRES
 # Each repair moves cells, and only the nets that the legalizer touched are
 # routed again.
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

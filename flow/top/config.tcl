@@ -19,6 +19,9 @@ set clock_buffers {BUFx4 BUFx8 BUFx12}
 set trunk_buffer BUFx12
 set delay_buffer BUFx4
 set delay_buffer_ps 20.0
+# Port registers whose leaf lags the mean clock arrival by this much or
+# more are clocked from one level further up the tree (one level at SS).
+set port_register_lag_ps 25.0
 
 # TIMING REPAIR
 # Both corners are loaded from the clock tree on. The margins cover the gap
@@ -26,10 +29,9 @@ set delay_buffer_ps 20.0
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 15
-# The ECO stage lists hold paths under the floor on the routed, extracted
-# top and repairs those below zero.
-set eco_hold_floor 5
-set eco_hold_margin 10
+# The ECO stage edits the routed top only where extraction shows a miss,
+# and then aims this far past the limits (percent, ps).
+set eco_margins [dict create slew 5 capacitance 5 setup 5 hold 10]
 
 # Partition timing views by corner, or the budget view until they exist
 proc read_slice_libs {corners} {

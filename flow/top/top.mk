@@ -89,15 +89,15 @@ $(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/detail_route.stamp
 	$(call run_stage,BUILD_DIR=$(TOP_BUILD) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -exit flow/top/detail_route.tcl,$(TOP_BUILD)/logs/9_detail_route.log)
 	@cat $(TOP_BUILD)/reports/detail_route_summary.txt
 
-# Hold misses that extraction shows on the routed top are repaired by ECO.
+# ECO on the routed, extracted top
 $(TOP_BUILD)/route_extract.stamp: $(TOP_BUILD)/9_detail_route.odb FORCE
-	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb flow/top/route_extract.tcl $(TOP_COMMON)
+	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb flow/common/route_extract.tcl $(TOP_COMMON)
 $(TOP_BUILD)/9_detail_route.spef: $(TOP_BUILD)/route_extract.stamp
-	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/top/route_extract.tcl,$(TOP_BUILD)/logs/10_route_extract.log)
+	$(call run_stage,$(TOP_ENV) $(OPENROAD) -exit flow/common/route_extract.tcl,$(TOP_BUILD)/logs/10_route_extract.log)
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/9_detail_route.odb $(TOP_BUILD)/9_detail_route.spef FORCE
 	@$(STAMP) $@ $(TOP_BUILD)/9_detail_route.odb $(TOP_BUILD)/9_detail_route.spef $(TOP_VIEWS) flow/top/eco.tcl \
-	  $(TOP_FUNC_SDC) $(TOP_COMMON)
+	  flow/common/eco.tcl $(TOP_FUNC_SDC) $(TOP_COMMON)
 $(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call run_stage,$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit flow/top/eco.tcl,$(TOP_BUILD)/logs/10_eco.log)
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
@@ -120,8 +120,10 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.py
 
 # SIGN-OFF
 # The partition's run comes first, since the top's check of the levels reads it.
+# The top's run is the longest step of make signoff, so it gets the cores
+# of the detailed router once that has finished.
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v
-	signoff run signoff/htf_top.toml --out build/signoff/htf_top -j $(THREADS)
+	signoff run signoff/htf_top.toml --out build/signoff/htf_top -j $(ROUTE_THREADS) $(SIGNOFF_RECORD)
 
 # TOP CHECKS
 TOP_CHECK = CHECK=$(1) CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_MACROS=fakeram_256x64 \

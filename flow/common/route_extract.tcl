@@ -1,5 +1,4 @@
 source flow/common/openroad.tcl
-source flow/top/config.tcl
 set build_dir $::env(BUILD_DIR)
 
 # Extraction drops the router's patches from the database, so it runs in a

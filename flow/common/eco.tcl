@@ -1,0 +1,188 @@
+# Repair on the routed, extracted database, sourced by each level's ECO
+# stage once its database, views and SDC are loaded. The level sets
+# eco_margins (slew and capacitance in percent, setup and hold in ps).
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+# Each corner reads the extracted file on its own, since one read_spef with
+# two corners loaded leaves the fast corner partly estimated.
+proc read_routed_spef {spef} {
+  foreach corner $::repair_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Slack at each corner and the electrical violations over all of them
+proc eco_figures {} {
+  set figures {}
+  foreach corner $::repair_corners {
+    set scene [sta::find_scene $corner]
+    dict set figures "$corner setup" [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    dict set figures "$corner hold" [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  # sta::max_fanout_violation_count crashes here, so the report is counted
+  foreach check {slew capacitance fanout} {
+    set path $::report_dir/eco_count_$check.txt
+    report_check_types -max_$check -violators > $path
+    set channel [open $path]
+    dict set figures $check [regexp -all {\(VIOLATED\)} [read $channel]]
+    close $channel
+    file delete $path
+  }
+  return $figures
+}
+
+proc eco_misses {figures} {
+  set misses {}
+  dict for {name value} $figures {
+    if {[string match "* setup" $name] || [string match "* hold" $name]} {
+      if {$value < 0} {
+        lappend misses $name
+      }
+    } elseif {$value > 0} {
+      lappend misses $name
+    }
+  }
+  return $misses
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc write_eco_checks {suffix} {
+  global report_dir
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_$suffix.txt
+  report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup_$suffix.txt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold_$suffix.txt
+}
+
+read_routed_spef $build_dir/9_detail_route.spef
+set before [eco_figures]
+set misses [eco_misses $before]
+write_eco_checks before
+
+set summary [open $report_dir/eco_summary.txt w]
+puts $summary "routed, extracted, before the ECO: $before"
+
+if {![llength $misses]} {
+  puts $summary "nothing over its limit: no edit"
+  close $summary
+  write_db $build_dir/10_eco.odb
+  return
+}
+puts $summary "over: [join $misses {, }]"
+
+# STATE BEFORE THE EDIT
+# A net keeps its wires only if its pins and their cells stay as they are.
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# repair_design warns that new nets have no parasitics (EST-0027); those are
+# estimated from the placement.
+global_route -start_incremental
+repair_design -slew_margin [dict get $eco_margins slew] -cap_margin [dict get $eco_margins capacitance]
+repair_timing -setup -setup_margin [dict get $eco_margins setup]
+repair_timing -hold -hold_margin [dict get $eco_margins hold]
+
+# PLACEMENT OF THE EDIT
+# Repair puts new buffers on the line between their pins, often over a
+# memory, so the fill comes out everywhere and only the edit is legalized,
+# the rest locked. The fill then goes in again as the route stage placed
+# it: it comes out the same wherever the gaps are unchanged, and the router
+# mends the rest.
+set edited {}
+set edited_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [lindex [dict get $places_before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend edited $inst
+    dict set edited_names $name 1
+  }
+}
+remove_fillers
+set statuses {}
+foreach inst [$block getInsts] {
+  if {![dict exists $edited_names [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+puts $summary "edit: [llength $edited] cells added or resized"
+
+# WIRES OF CHANGED NETS
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
+      set moved 1
+    }
+  }
+  if {$moved} {
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+puts $summary "[llength $changed] nets routed again"
+
+# ROUTE OF THE EDIT
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+set markers 0
+set drc [open $report_dir/eco_route_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $drc
+puts $summary "route of the edit: $markers router markers"
+write_db $build_dir/10_eco.odb
+
+# FIGURES AFTER THE EDIT
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/10_eco.spef
+read_routed_spef $build_dir/10_eco.spef
+set after [eco_figures]
+write_eco_checks after
+puts $summary "routed, extracted, after the ECO: $after"
+set left [eco_misses $after]
+if {[llength $left]} {
+  puts $summary "still over: [join $left {, }]"
+}
+close $summary
