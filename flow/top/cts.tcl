@@ -538,6 +538,142 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 47 ps of the mean
+# clock arrival at the registers. In run r08 the counters of the register
+# file, two buffers below their clock gates, came 52 ps after it at SS. The
+# leaf buffer of port registers that lag the mean by a level or more takes
+# its input from one level further up the tree for each level of their mean
+# lag, and a gate above the leaf takes its clock from higher up in the same
+# way, never from above its tap.
+# Registers that a port reaches through logic, or that reach a port
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+}
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$inst findITerm CLK] eq "NULL"}]
+}
+set port_register_names {}
+set seen {}
+set front {}
+set back {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in [list $scan_enable_port $test_mode_port $clock_port pclk]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend front $net
+  } else {
+    lappend back $net
+  }
+}
+while {[llength $front]} {
+  set net [lindex $front end]
+  set front [lrange $front 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set port_register_names [$inst getName] 1
+    } elseif {[is_logic $inst] && ![dict exists $seen [$inst getName]]} {
+      dict set seen [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+}
+set seen {}
+while {[llength $back]} {
+  set net [lindex $back end]
+  set back [lrange $back 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set port_register_names [$inst getName] 1
+    } elseif {[is_logic $inst] && ![dict exists $seen [$inst getName]]} {
+      dict set seen [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend back [$input getNet]
+        }
+      }
+    }
+  }
+}
+set mean [mean_clock_arrival $clock_port SS]
+set register_lags {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] $clock_port] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set name [[$iterm getInst] getName]
+  if {[dict exists $port_register_names $name]} {
+    dict set register_lags $name [expr {[sta::time_sta_ui [dict get $corners SS]] - $mean}]
+  }
+}
+set leaf_lags {}
+dict for {name lag} $register_lags {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set leaf [driver_inst [$clock_pin getNet]]
+  if {$leaf ne "NULL"} {
+    dict lappend leaf_lags [$leaf getName] $lag
+  }
+}
+set worst_lag [tcl::mathfunc::max {*}[dict values $register_lags]]
+set lifted 0
+set lifted_gates {}
+dict for {leaf_name lags} $leaf_lags {
+  set lag [expr {[tcl::mathop::+ {*}$lags] / [llength $lags]}]
+  set levels [expr {int($lag / $port_register_lag_ps)}]
+  set leaf [$block findInst $leaf_name]
+  if {[string match ICG* [[$leaf getMaster] getName]]} {
+    set input [$leaf findITerm CLK]
+  } else {
+    set input [$leaf findITerm A]
+  }
+  set moved 0
+  while {$moved < $levels} {
+    set driver [driver_inst [$input getNet]]
+    if {$driver eq "NULL" || [string match clk_tap_* [$driver getName]]} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      # A gate is lifted once, for the first of its leaves
+      if {[dict exists $lifted_gates [$driver getName]]} {
+        break
+      }
+      dict set lifted_gates [$driver getName] 1
+      set input [$driver findITerm CLK]
+      continue
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr moved
+  }
+  if {$moved} {
+    incr lifted
+    puts [format "%s: %d port registers %.1f ps after the mean, clock taken %d levels up" \
+      $leaf_name [llength $lags] $lag $moved]
+  }
+}
+puts [format "port registers: %d, mean arrival %.1f ps at SS, latest %.1f ps after it; leaves lifted: %d, idle buffers taken out: %d" \
+  [dict size $register_lags] $mean $worst_lag $lifted [remove_idle_buffers]]
+estimate_parasitics -placement
+
 set channel [open $report_dir/cts_clock.txt w]
 foreach corner $repair_corners {
   puts $channel [format "%s: mean clock arrival at the registers %.1f ps, partition registers %.1f ps later than the top's" \
