@@ -460,6 +460,66 @@ routes to M7, and M8 and M9 carry power. Over a partition the top has only M7,
 so top signals never cross a partition horizontally. The clock and reset run
 up the central channel on M7.
 
+Placed size
+-----------
+
+The statement of work plans about 210,000 cells as placed. That figure counts
+the synthesized logic and flops (about 217,000 in the scan netlists of the
+eight partitions and the top) but none of the cells that the flow adds. The
+planned size is therefore about 294,000 placed cells, taps, fill and decaps
+aside: about 33,500 in each partition and 26,000 in the top. The breakdown
+below is that of run r08 (clean checkout of commit 99172c7). The generated
+tables "Placed cells by class" give every class for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition
+     - top
+     - whole design
+   * - combinational logic from synthesis
+     - 19,774
+     - 14,645
+     - 172,837
+   * - scan flops
+     - 4,949
+     - 4,747
+     - 44,339
+   * - clock gates and tie cells
+     - 57
+     - 197
+     - 653
+   * - clock-tree buffers
+     - 791
+     - 867
+     - 7,195
+   * - hold buffers on scan shift hops and scan inputs (shift mode)
+     - 5,324
+     - 1,479
+     - 44,071
+   * - hold buffers on memory and other functional paths
+     - 1,272
+     - 1,428
+     - 11,604
+   * - other repair buffers (slew, capacitance, setup, ports)
+     - 1,336
+     - 2,497
+     - 13,185
+   * - placed cells
+     - 33,503
+     - 25,860
+     - 293,884
+
+Hold buffers are the largest added class. In the partition most of them sit
+on scan hops between flops of the same clock-tree leaf, whose hold slack
+without a buffer (about 13 ps at FF) is under the partition's 25 ps repair
+margin. That margin covers the loss from the router's estimate to extracted
+parasitics and the loss of hold inside a partition in flat timing, so the
+buffers are kept. At the top, where the margin is 15 ps, the scan-hop buffers
+sit on hops between different leaves, and a chain order that follows the
+clock tree's leaves would remove most of them (about 1,500).
+
 Stations
 --------
 

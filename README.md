@@ -25,9 +25,10 @@ project's own checks. Its record is `runs/r08_signoff.rst`.
 | partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.1 ps (vote word hold) | r08 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r08 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r08 |
-| partition size | about 24,000 cells, 16 SRAMs | 25,803 synthesized, 33,503 placed, 16 SRAMs | r08 |
-| top size | about 18,000 cells, 6 SRAMs | 21,166 synthesized, 25,860 placed, 6 SRAMs | r08 |
-| whole design | about 210,000 cells, 134 SRAMs | 227,590 synthesized, 293,884 placed, 134 SRAMs | r08 |
+| partition size | about 33,500 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,503 placed, 16 SRAMs | r08 |
+| top size | about 26,000 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,860 placed, 6 SRAMs | r08 |
+| whole design | about 294,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 293,884 placed, 134 SRAMs | r08 |
+| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r08 |
 | partition utilization | 52% | 52.5% placed, 57.0% after the tree and repair | r08 |
 | channels between partitions | at most 12 um | 7.96 um | r08 |
 | SLVT share | at most 32% | 0% | r08 |
@@ -40,23 +41,27 @@ project's own checks. Its record is `runs/r08_signoff.rst`.
 ## Status
 
 The design is not signed off. In r08 every check of both levels passed
-except these, each a row of `signoff/pending`:
+except the partition's port skew, the top's port skew (one register-file
+counter 52 ps after the mean clock arrival against 47 ps), the top's check
+of the levels and its recorded figures. The partition's port skew was fixed
+in the flow after r08 (its port registers' leaf buffers are lifted); a
+working-tree build of that partition then passed every check but two data
+pins over the slew limit (328 ps against 320 at SS).
 
-- Partition: port skew at SS, 33 of the 99 port registers (the vote word's
-  input registers) 56 ps after the mean clock arrival against 47 ps. A first
-  fix hung those registers higher up the tree (commit 85c9f3d); built in the
-  working tree, that partition met port skew but its whole run failed on
-  their clock slew (118 ps against 60) and on two data pins over the slew
-  limit (357 ps against 320). The flow now lifts the registers' leaf buffers
-  instead, which keep driving them (ca60fce). Built in the working tree, that
-  partition's whole run passes every check, port skew and clock slew among
-  them, but electrical: two data pins over the slew limit at SS (328 ps
-  against 320). It has not been built from a clean checkout, and the top
-  has not been built on it.
-- Top: port skew of one hub register at SS (52 ps against 47; r07 had
-  113 ps); the check of the levels, since the partition's run failed; the
-  recorded figures, which wait for a passing run.
-- The locked planned sizes are twice the specification's cell counts.
+Since r08 the flow:
+
+- repairs the partition's slew and capacitance at global route 30% and 20%
+  under the limits (the two pins were single inverters driving memory
+  write-address pins 37 um away, which the router's estimate had passed),
+- lifts the clock of the top's port registers that lag the mean clock
+  arrival by a tree level or more (the register-file counters, below their
+  clock gates),
+- ends both levels with an ECO stage on the routed, extracted database,
+  which repairs slew, capacitance, fanout, setup and hold at SS and FF where
+  anything is over, legalizes and routes only the edit, and extracts again.
+
+These changes have not yet run through `make signoff` from a clean
+checkout; `signoff/pending` lists that as its one row.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -95,10 +100,13 @@ Closed:
 
 Open:
 
-- The rows above. The next step is a clean `make signoff` of the current
-  commit, with the partition's slew repaired.
-- The top's ECO stage edits only on a negative hold slack: its one trial
-  edit did not route clean. r08 needed no edit.
+- A clean `make signoff` of the current commit.
+- Placed size: 293,884 cells in r08 against the plan's 210,000, which
+  counted no cell that the flow adds. The specification's "Placed size"
+  gives the breakdown and the corrected plan. Hold buffers on scan hops
+  are the largest added class (44,071); at the top a chain order that
+  follows the clock tree's leaves would remove about 1,500 of them, which
+  the flow does not yet do.
 
 ## Using it
 
@@ -110,12 +118,13 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks below; about four hours on this machine (r08) |
+| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks below; about four hours on this machine (r08); `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv` |
 | `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
 | `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
 | `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
 | `make targets` | utilization, channels, spine, SLVT share and the partition's ports on the final layouts |
 | `make fourstate` | the four-state simulation after reset |
+| `make cell-breakdown` | the placed cells of both levels by class, from the final databases, into `doc/cell_breakdown_table.rst` (`RUN_NAME` names the run) |
 
 Each project check has a target with the suffix `-bad` (or `-cases`) that
 runs it on its bad inputs and passes only when the check fails there.
