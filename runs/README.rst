@@ -120,10 +120,21 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 0 markers, DRC pass
      - 3,999
      - 25,860
+   * - e1
+     - htf_slice
+     - 2b868fc (ECO stage on the routed partition of s5, working tree of ca60fce)
+     - ECO, extracted
+     - +5.3
+     - 0
+     - +18.2
+     - 0
+     - 0 markers
+     - 4,647
+     - 33,384
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``.
+``r07_top_final.rst``, ``r08_signoff.rst``, ``eco_s5.rst`` (e1).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
 it; runs r04 to r08 are built from it.
