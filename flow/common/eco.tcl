@@ -159,8 +159,41 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 puts $summary "[llength $changed] nets routed again"
 
 # ROUTE OF THE EDIT
+# The router can stop on a pin of an untouched net next to the edit that
+# has lost its access point (DRT-1231). That net's wires are then destroyed
+# too, and the route runs again.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+set route_log $report_dir/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "ECO route failed on attempt $attempt: $message"
+  }
+  foreach {line pin_name} $pins {
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO route: no instance for pin $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $summary "route attempt $attempt stopped at $pin_name (DRT-1231): [$net getName] routed again"
+  }
+}
 set markers 0
 set drc [open $report_dir/eco_route_drc.rpt]
 foreach line [split [read $drc] \n] {
