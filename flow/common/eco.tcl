@@ -133,7 +133,11 @@ check_placement -verbose
 global_connect
 puts $summary "edit: [llength $edited] cells added or resized"
 
-# WIRES OF CHANGED NETS
+# WIRES
+# Nets whose pins changed or moved are routed globally again. The detailed
+# router then routes every signal net anew along its guides: routing only
+# the changed nets stopped in run r09, twice, on pins of untouched nets that
+# had lost their access points (DRT-1231).
 set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -156,12 +160,18 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-puts $summary "[llength $changed] nets routed again"
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts $summary "[llength $changed] nets changed and routed globally again; wires of $unrouted nets taken out"
 
-# ROUTE OF THE EDIT
-# The router can stop on a pin of an untouched net next to the edit that
-# has lost its access point (DRT-1231). That net's wires are then destroyed
-# too, and the route runs again.
+# DETAILED ROUTE
+# Should the router still stop on a pin without an access point (DRT-1231),
+# that pin's net is unrouted and the route runs again.
 set_thread_count $::env(ROUTE_THREADS)
 set route_log $report_dir/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
@@ -191,7 +201,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts $summary "route attempt $attempt stopped at $pin_name (DRT-1231): [$net getName] routed again"
+    puts $summary "route attempt $attempt stopped at $pin_name (DRT-1231): [$net getName] unrouted"
   }
 }
 set markers 0
@@ -202,7 +212,7 @@ foreach line [split [read $drc] \n] {
   }
 }
 close $drc
-puts $summary "route of the edit: $markers router markers"
+puts $summary "detailed route: $markers router markers"
 write_db $build_dir/10_eco.odb
 
 # FIGURES AFTER THE EDIT
