@@ -94,6 +94,12 @@ From ``reports/eco_summary.txt``, extracted before and after:
      - 0
      - 0
 
+Later change: in run r09 the same stage, routing only the changed nets,
+stopped twice in the router's second iteration on pins of untouched nets
+without an access point (DRT-1231). Since commit bb76c45 the stage routes
+every signal net again along its guides after an edit, as the route stage
+does, so e1's incremental route is no longer what the stage runs.
+
 Not run: the sign-off command on the edited database. The figures are the
 flow's own, from the flow's extraction with each corner's parasitics read
 on its own.
