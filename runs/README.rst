@@ -134,7 +134,7 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``, ``eco_s5.rst`` (e1).
+``r07_top_final.rst``, ``r08_signoff.rst``, ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
 it; runs r04 to r08 are built from it.

@@ -104,9 +104,11 @@ Open:
 - Placed size: 293,884 cells in r08 against the plan's 210,000, which
   counted no cell that the flow adds. The specification's "Placed size"
   gives the breakdown and the corrected plan. Hold buffers on scan hops
-  are the largest added class (44,071); at the top a chain order that
-  follows the clock tree's leaves would remove about 1,500 of them, which
-  the flow does not yet do.
+  are the largest added class (44,071). Ordering the chains by clock-tree
+  leaf after the tree removed 1,533 hold buffers from the partition and
+  1,042 from the top at the clock-tree stage, with no loss of slack there
+  (experiment x1, `runs/x1_scan_order.rst`), about 13,300 cells over the
+  whole design; the flow does not contain that step yet.
 
 ## Using it
 
