@@ -120,6 +120,28 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 0 markers, DRC pass
      - 3,999
      - 25,860
+   * - r09
+     - htf_slice
+     - 07ca855, resumed on bb76c45 from the ECO stage
+     - sign-off (make signoff, clean checkout), SIGNOFF PASS
+     - +20.8
+     - 0
+     - +17.7
+     - 0
+     - 0 markers, DRC pass
+     - 4,655
+     - 33,411
+   * - r09
+     - htf_top
+     - 07ca855, resumed on bb76c45
+     - ECO, extracted (sign-off run not ended in this record)
+     - +31.6
+     - 0
+     - +9.9
+     - 0
+     - 0 markers
+     - 3,988
+     - 25,680
    * - e1
      - htf_slice
      - 2b868fc (ECO stage on the routed partition of s5, working tree of ca60fce)
@@ -134,10 +156,10 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``, ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage).
+``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
-it; runs r04 to r08 are built from it.
+it; runs r04 to r09 are built from it.
 
 Outlines at 52% partition utilization (r04, r05): the partition is
 113.00 x 147.42 um (16,659 um2 outline, 16,096 um2 core); the die is an L of

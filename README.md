@@ -9,30 +9,36 @@ across slices and sends up to eight track records per event, each with one
 stub per layer attached. The top (`htf_top`) is an L of 640 x 320 um with the
 output-link block in the notch.
 
-![Top level after detailed route, run r08 (M9 straps drawn over the partitions)](runs/r08_top_final.png)
+![Top level after the ECO stage's route, run r09 (M9 straps drawn over the partitions)](runs/r09_top_final.png)
 
 ## Targets and results
 
 Run r08 is `make signoff` on a clean checkout of commit 99172c7: both levels
 from the RTL (frozen at bec9714) to GDS, both whole sign-off runs and the
-project's own checks. Its record is `runs/r08_signoff.rst`.
+project's own checks. Its record is `runs/r08_signoff.rst`. Run r09 is
+`make signoff` on a clean checkout of commit 07ca855, resumed on bb76c45
+from the partition's ECO stage after two fixes of that stage (record
+`runs/r09_signoff.rst`). Its partition passed sign-off; the top's sign-off
+run and the project's own checks had not ended when these figures were
+taken, so rows marked r08 keep r08's figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +27.7 ps (SS), hold +15.8 ps (FF), sign-off's timing | r08 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +20.8 ps (SS), hold +17.7 ps (FF), sign-off's timing | r09 |
+| port skew at SS | within 47 ps of the mean clock arrival | partition 35.4 ps (sign-off, r09); top 38.7 ps (own measurement of the routed r09 top; sign-off's run not ended) | r09 |
 | core clock at SS, top | 943 ps | sign-off's timing passes in both modes at SS, TT and FF; flow: setup +25.6 ps (SS), hold +20.2 ps (SS) and +6.2 ps (FF) | r08 |
 | flat timing across both levels | no negative slack | func: setup +25.6 ps, hold +6.2 ps (FF); shift: hold +6.2 ps (FF) | r08 |
 | partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.1 ps (vote word hold) | r08 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r08 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r08 |
-| partition size | about 33,500 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,503 placed, 16 SRAMs | r08 |
-| top size | about 26,000 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,860 placed, 6 SRAMs | r08 |
+| partition size | about 33,500 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,411 placed, 16 SRAMs | r09 |
+| top size | about 26,000 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,680 placed, 6 SRAMs (flow count) | r09 |
 | whole design | about 294,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 293,884 placed, 134 SRAMs | r08 |
 | die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r08 |
 | partition utilization | 52% | 52.5% placed, 57.0% after the tree and repair | r08 |
 | channels between partitions | at most 12 um | 7.96 um | r08 |
 | SLVT share | at most 32% | 0% | r08 |
-| static IR drop, partition | its 1% share | 0.48% VDD, 0.47% VSS (estimate: memories typical-only) | r08 |
+| static IR drop, partition | its 1% share | 0.47% (estimate: memories typical-only) | r09 |
 | static IR drop, top | its 2% share | 1.45% VDD, 1.73% VSS | r08 |
 | partition power at the workload | | 76.1 mW (estimate) | r08 |
 | DRC, LVS | no error beyond a stock block's | pass at both levels | r08 |
@@ -40,28 +46,30 @@ project's own checks. Its record is `runs/r08_signoff.rst`.
 
 ## Status
 
-The design is not signed off. In r08 every check of both levels passed
-except the partition's port skew, the top's port skew (one register-file
-counter 52 ps after the mean clock arrival against 47 ps), the top's check
-of the levels and its recorded figures. The partition's port skew was fixed
-in the flow after r08 (its port registers' leaf buffers are lifted); a
-working-tree build of that partition then passed every check but two data
-pins over the slew limit (328 ps against 320 at SS).
+The design is not signed off. Run r09 (`make signoff` from a clean
+checkout, record `runs/r09_signoff.rst`) gave the partition SIGNOFF PASS:
+port skew 35.4 ps against 47, worst data slew 266 ps against 320, setup
++20.8 ps at SS, hold +17.7 ps at FF, its figures recorded in
+`runs/signoff.csv`. The top was built to GDS on that partition (setup
++31.6 ps at SS, hold +9.9 ps at FF, no router marker); its whole sign-off
+run had not ended when this landed, so the top's checks, the check of the
+levels and the top's recorded figures are open. `signoff/pending` lists
+that as its one row.
 
-Since r08 the flow:
+What changed from r08 to r09:
 
-- repairs the partition's slew and capacitance at global route 30% and 20%
-  under the limits (the two pins were single inverters driving memory
-  write-address pins 37 um away, which the router's estimate had passed),
-- lifts the clock of the top's port registers that lag the mean clock
-  arrival by a tree level or more (the register-file counters, below their
-  clock gates),
-- ends both levels with an ECO stage on the routed, extracted database,
-  which repairs slew, capacitance, fanout, setup and hold at SS and FF where
-  anything is over, legalizes and routes only the edit, and extracts again.
-
-These changes have not yet run through `make signoff` from a clean
-checkout; `signoff/pending` lists that as its one row.
+- The partition's repair at global route aims 30% under the slew limit and
+  20% under the capacitance limit. It still left one memory write-address
+  pin at 320.25 ps, which the ECO stage repaired.
+- The top's clock tree lifts the clock of port registers that lag the mean
+  clock arrival by a tree level or more (the register-file counters, 52 ps
+  after the mean in r08). On the routed r09 top, a measurement that gives
+  sign-off's figure on r08 puts the latest port register at 38.7 ps.
+- Both levels end with an ECO stage on the routed, extracted database. It
+  repairs slew, capacitance, fanout, setup and hold at SS and FF where
+  anything is over, legalizes only the edit, routes every signal net again
+  along its guides and extracts again. In r09 it mended the partition's
+  slew pin and a top hold miss of -11.4 ps at SS on a stub input.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -100,7 +108,7 @@ Closed:
 
 Open:
 
-- A clean `make signoff` of the current commit.
+- The top's whole sign-off run on r09 and its recorded figures.
 - Placed size: 293,884 cells in r08 against the plan's 210,000, which
   counted no cell that the flow adds. The specification's "Placed size"
   gives the breakdown and the corrected plan. Hold buffers on scan hops
@@ -109,6 +117,9 @@ Open:
   1,042 from the top at the clock-tree stage, with no loss of slack there
   (experiment x1, `runs/x1_scan_order.rst`), about 13,300 cells over the
   whole design; the flow does not contain that step yet.
+- The ECO stage routes the whole level again after any edit (21 minutes
+  for the partition, 64 for the top on 8 threads), since the router's
+  incremental mode stopped on pins that had lost their access points.
 
 ## Using it
 
