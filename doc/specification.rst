@@ -466,9 +466,9 @@ Placed size
 The statement of work plans about 210,000 cells as placed. That figure counts
 the synthesized logic and flops (about 217,000 in the scan netlists of the
 eight partitions and the top) but none of the cells that the flow adds. The
-planned size is therefore about 294,000 placed cells, taps, fill and decaps
-aside: about 33,500 in each partition and 26,000 in the top. The breakdown
-below is that of run r08 (clean checkout of commit 99172c7). The generated
+planned size is therefore about 293,000 placed cells, taps, fill and decaps
+aside: about 33,400 in each partition and 25,700 in the top. The breakdown
+below is that of run r09. The generated
 tables "Placed cells by class" give every class for each level.
 
 .. list-table::
@@ -491,25 +491,25 @@ tables "Placed cells by class" give every class for each level.
      - 197
      - 653
    * - clock-tree buffers
-     - 791
+     - 790
      - 867
-     - 7,195
+     - 7,187
    * - hold buffers on scan shift hops and scan inputs (shift mode)
-     - 5,324
-     - 1,479
-     - 44,071
+     - 5,308
+     - 1,443
+     - 43,907
    * - hold buffers on memory and other functional paths
-     - 1,272
-     - 1,428
-     - 11,604
-   * - other repair buffers (slew, capacitance, setup, ports)
-     - 1,336
-     - 2,497
-     - 13,185
+     - 1,139
+     - 1,262
+     - 10,374
+   * - other repair cells (slew, capacitance, setup, ports, ECO)
+     - 1,394
+     - 2,519
+     - 13,671
    * - placed cells
-     - 33,503
-     - 25,860
-     - 293,884
+     - 33,411
+     - 25,680
+     - 292,968
 
 Hold buffers are the largest added class. In the partition most of them sit
 on scan hops between flops of the same clock-tree leaf, whose hold slack

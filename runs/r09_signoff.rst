@@ -154,3 +154,25 @@ The top's whole sign-off run started at 09:47 (UTC) with 8 cores, beside the
 project's own checks, and had not ended when this record was written; its
 result, and the check of the levels that reads the partition's passing run,
 are not in this record.
+
+Project checks
+--------------
+
+Run beside the top's sign-off run; those that had ended when this was
+written:
+
+- Scan shift through every chain: partition (4 chains, 4,949 flops), top
+  (9 chains, 4,747 flops), assembled top (9 chains, 44,339 flops), pass.
+- Lockstep of the eight partitions in the assembled routed netlists, pass.
+- Bus plan: every station in the layout; longest hop 628 um routed (reset
+  synchronizer to the first station), worst hop slack 232 ps.
+- Targets (utilization, channels, spine, ports, abstract layers, SLVT
+  share), four-state reset simulation, pass.
+- Every bad case of these checks failed as it should.
+- Cell breakdown: failed on the top, ``instances in no class: 1``
+  (``clone8425``, an AND2x2 that setup repair cloned at placement). The
+  script counted only buffers as repair cells. It now counts gate clones as
+  repair cells too, and run by hand on r09's final databases it wrote
+  ``doc/cell_breakdown_table.rst`` (292,968 placed cells over the design).
+  The r09 run's own cell-breakdown step stays a failure.
+- Flat timing and partition budgets had not ended.

@@ -12,11 +12,11 @@ set rows {
   hold_scan_port   placed   "hold buffers, scan inputs from ports (shift mode)"
   hold_memory      placed   "hold buffers, memory paths (functional mode)"
   hold_functional  placed   "hold buffers, other register and port paths (functional mode)"
-  repair_global_place placed "repair buffers, global placement"
-  repair_place     placed   "repair buffers, placement"
-  repair_cts       placed   "repair buffers, clock tree stage"
-  repair_global_route placed "repair buffers, global route"
-  repair_eco       placed   "repair buffers, ECO"
+  repair_global_place placed "repair cells, global placement"
+  repair_place     placed   "repair cells, placement"
+  repair_cts       placed   "repair cells, clock tree stage"
+  repair_global_route placed "repair cells, global route"
+  repair_eco       placed   "repair cells, ECO"
   memories         macro    "memories"
   partitions       macro    "partitions"
   taps             physical "tap cells"
@@ -420,7 +420,7 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^clk_} $name]} {
       set class clock_flow
     }
-  } elseif {[is_buffer $master] && $stage in $repair_stages && [repair_kind $name] ne ""} {
+  } elseif {([is_buffer $master] || [regexp {^(clone|gate_clone)\d+$} $name]) && $stage in $repair_stages && [repair_kind $name] ne ""} {
     set class repair_$stage
     dict incr details "repair_$stage: [repair_kind $name]"
   }

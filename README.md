@@ -31,9 +31,9 @@ taken, so rows marked r08 keep r08's figures.
 | partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.1 ps (vote word hold) | r08 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r08 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r08 |
-| partition size | about 33,500 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,411 placed, 16 SRAMs | r09 |
-| top size | about 26,000 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,680 placed, 6 SRAMs (flow count) | r09 |
-| whole design | about 294,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 293,884 placed, 134 SRAMs | r08 |
+| partition size | about 33,400 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,411 placed, 16 SRAMs | r09 |
+| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,680 placed, 6 SRAMs (flow count) | r09 |
+| whole design | about 293,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 292,968 placed, 134 SRAMs | r09 |
 | die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r08 |
 | partition utilization | 52% | 52.5% placed, 57.0% after the tree and repair | r08 |
 | channels between partitions | at most 12 um | 7.96 um | r08 |
@@ -109,10 +109,10 @@ Closed:
 Open:
 
 - The top's whole sign-off run on r09 and its recorded figures.
-- Placed size: 293,884 cells in r08 against the plan's 210,000, which
+- Placed size: 292,968 cells in r09 against the plan's 210,000, which
   counted no cell that the flow adds. The specification's "Placed size"
   gives the breakdown and the corrected plan. Hold buffers on scan hops
-  are the largest added class (44,071). Ordering the chains by clock-tree
+  are the largest added class (43,907 in r09). Ordering the chains by clock-tree
   leaf after the tree removed 1,533 hold buffers from the partition and
   1,042 from the top at the clock-tree stage, with no loss of slack there
   (experiment x1, `runs/x1_scan_order.rst`), about 13,300 cells over the
