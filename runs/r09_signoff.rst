@@ -175,4 +175,15 @@ written:
   repair cells too, and run by hand on r09's final databases it wrote
   ``doc/cell_breakdown_table.rst`` (292,968 placed cells over the design).
   The r09 run's own cell-breakdown step stays a failure.
-- Flat timing and partition budgets had not ended.
+- Flat timing of both levels' routed netlists, every partition copy by its
+  path: func setup +20.8 ps at SS, hold +9.9 ps at FF; shift hold +22.0 ps
+  at SS and +9.9 ps at FF; pass.
+- Partition budgets on the flat run: every port of every copy fits, least
+  margin 14.5 ps (func cand_data hold). Tables ``doc/bus_plan_table.rst`` and
+  ``doc/partition_budgets_table.rst`` regenerated from r09.
+
+Top sign-off checks passed by the time of this record: size, placement,
+structure, design, equiv, grid, crossings, parasitics, electrical, slack,
+corners, lvs, clocks, constrained, exceptions, sdc, bench, macros, coverage,
+gatesim, power, ir, mutants. Still running: drc, routing, rtl; the check of
+the levels, the goals and the record follow them.

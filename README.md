@@ -27,8 +27,8 @@ taken, so rows marked r08 keep r08's figures.
 | core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +20.8 ps (SS), hold +17.7 ps (FF), sign-off's timing | r09 |
 | port skew at SS | within 47 ps of the mean clock arrival | partition 35.4 ps (sign-off, r09); top 38.7 ps (own measurement of the routed r09 top; sign-off's run not ended) | r09 |
 | core clock at SS, top | 943 ps | sign-off's timing passes in both modes at SS, TT and FF; flow: setup +25.6 ps (SS), hold +20.2 ps (SS) and +6.2 ps (FF) | r08 |
-| flat timing across both levels | no negative slack | func: setup +25.6 ps, hold +6.2 ps (FF); shift: hold +6.2 ps (FF) | r08 |
-| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.1 ps (vote word hold) | r08 |
+| flat timing across both levels | no negative slack | func: setup +20.8 ps (SS), hold +9.9 ps (FF); shift: hold +9.9 ps (FF) | r09 |
+| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.5 ps (cand_data hold) | r09 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r08 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r08 |
 | partition size | about 33,400 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,411 placed, 16 SRAMs | r09 |
@@ -51,9 +51,13 @@ checkout, record `runs/r09_signoff.rst`) gave the partition SIGNOFF PASS:
 port skew 35.4 ps against 47, worst data slew 266 ps against 320, setup
 +20.8 ps at SS, hold +17.7 ps at FF, its figures recorded in
 `runs/signoff.csv`. The top was built to GDS on that partition (setup
-+31.6 ps at SS, hold +9.9 ps at FF, no router marker); its whole sign-off
-run had not ended when this landed, so the top's checks, the check of the
-levels and the top's recorded figures are open. `signoff/pending` lists
++31.6 ps at SS, hold +9.9 ps at FF, no router marker). Its whole sign-off
+run had passed 23 checks, clocks, slack, electrical, IR, LVS and mutants
+among them, and was still running DRC, routing and rtl when this landed,
+so those, the check of the levels and the top's recorded figures are open.
+Flat timing, budgets, scan shift, lockstep, bus plan and targets passed on
+r09; r09's cell-breakdown step failed on a gate clone that the script did
+not classify (fixed since, and run by hand). `signoff/pending` lists
 that as its one row.
 
 What changed from r08 to r09:
