@@ -123,8 +123,9 @@ the first floorplan runs the row marked R3.
      - medium
      - The top's power table gets a figure for ``htf_slice`` from the
        partition's power at the sustained workload.
-     - Top IR-drop run with the partition figure (open until the partition's
-       power is measured).
+     - Top IR-drop run with the partition figure: 76.1 mW for each partition
+       at the sustained workload (measured in run r04), in the top's sign-off
+       power and IR checks of runs r08 (1.45% on VDD, 1.73% on VSS) and r09.
    * - R2-3
      - The plan does not say which tracks are kept when more than eight
        candidates survive; a table that fills in arrival order drops a strong

@@ -26,7 +26,9 @@ Changes since r08:
 .. image:: r09_slice_final.png
    :width: 240
 
-The partition after the ECO stage's route.
+The partition after the ECO stage's route, supply straps hidden: the column
+memories in two tiers (grey), logic cells (blue), scan flops (green), the
+port registers (orange) and the pins along the south edge (red).
 
 Partition
 ---------
@@ -100,7 +102,10 @@ Top
 .. image:: r09_top_final.png
    :width: 480
 
-The top after the ECO stage's route (M9 straps drawn over the partitions).
+The top after the ECO stage's route, supply grid hidden: the partitions
+(lilac), the hub's stub-buffer memories (blue), the vote and candidate
+stations (red), signal routes on M4 and M5 (blue) and on M6 and M7 (brown),
+and the notch (hatched).
 
 The clock-tree stage lifted 14 leaves of port registers (the register-file
 counters and one readback capture register, 61 to 70 ps after the mean

@@ -17,7 +17,7 @@ sizes = {}
 for lef in lefs:
     with open(lef) as handle:
         text = handle.read()
-    for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+    for name, width, height in re.findall(r"^MACRO (\S+)\n.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
         sizes[name] = (float(width), float(height))
 
 options = db.LoadLayoutOptions()
@@ -38,8 +38,8 @@ placements = re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) 
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
 # FLAT PICTURE
-# One box for each instance, then the grid's straps, the ports and the
-# keep-outs of the top cell.
+# One box for each instance, then the ports and the keep-outs of the top
+# cell. The supply straps are left out, since they hide the cells.
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("placed")
@@ -50,12 +50,13 @@ colors = {
     "memory": "#707070",
     "cell": "#3060c0",
     "scan_flop": "#20a040",
+    "port_register": "#f08000",
     "tap": "#c0c0e0",
     "fill": "#e8e8f0",
-    "M5": "#60c060",
-    "M6": "#e0a020",
     "port": "#d02020",
 }
+# Registers at the partition's ports, as the clock-tree stage names them
+port_register = re.compile(r"^(word|rst_n_q|slice_index|cand_data)(\[|_|\$)")
 for index, name in enumerate(colors):
     layers[name] = picture.layer(index + 1, 0, name)
 
@@ -72,6 +73,8 @@ for name, cell_name, x, y, orientation in placements:
         kind = "tap"
     elif cell_name.startswith(("FILLER", "DECAP")):
         kind = "fill"
+    elif port_register.match(name.replace("\\", "")):
+        kind = "port_register"
     elif cell_name.startswith("SDF"):
         kind = "scan_flop"
     else:
@@ -79,7 +82,7 @@ for name, cell_name, x, y, orientation in placements:
     canvas.shapes(layers[kind]).insert(db.DBox(left, bottom, left + width, bottom + height))
 for layer_index in source.layer_indexes():
     info = source.get_info(layer_index)
-    target = {"M5": "M5", "M6": "M6", "M5.PIN": "port", "PLACEMENT_BLK": "keep_out"}.get(info.name)
+    target = {"M4.PIN": "port", "M5.PIN": "port", "PLACEMENT_BLK": "keep_out"}.get(info.name)
     if target:
         canvas.shapes(layers[target]).insert(top.shapes(layer_index))
 
@@ -96,7 +99,7 @@ while not layer.at_end():
     color = int(colors[name][1:], 16)
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 1 if name in ("die", "M5", "M6") else 0
+    properties.dither_pattern = 1 if name == "die" else 0
     if name == "keep_out":
         properties.dither_pattern = 5
     view.set_layer_properties(layer, properties)
