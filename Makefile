@@ -161,6 +161,8 @@ include tests/gate/gate.mk
 include tests/targets/targets.mk
 -include tests/ci.mk
 include tests/fourstate/fourstate.mk
+include flow/handoff/handoff.mk
+include scripts/integration.mk
 
 # SIGN-OFF
 # The partition from the sources to GDS and views; then the top's build
