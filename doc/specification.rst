@@ -43,8 +43,10 @@ and all eight partitions get the same stream:
   event, whose last record has ``merged`` set and carries that word's tag.
   The 384-stub limit then applies to the merged event.
 - After every core reset the input takes no word for ``OPEN_DELAY`` (192)
-  cycles, counted from the first ``clk`` edge that samples ``rst_n`` high, while
-  the partitions clear their memories. It then discards every
+  cycles after the core's reset synchronizer releases, while the partitions
+  clear their memories. Counting the first ``clk`` edge that samples ``rst_n``
+  high as edge 1, the first word taken is the one sampled at edge 194 (edge
+  192 in test mode, which bypasses the synchronizer). It then discards every
   word up to and including the first end-of-event word, and counts them
   (``DISCARDED_WORDS``). The first event reported after a reset is therefore
   always one whose every stub was seen. The 477-cycle spacing is counted from
@@ -410,7 +412,9 @@ reaches every flop behind it. Minimum reset lengths and what each reset does
 are given in the interface description.
 
 Full scan: every flop is a scan flop. No chain mixes ``clk`` and ``pclk``.
-Clock gates are ASAP7 ICG cells with ``SE`` driven by ``scan_en``. ``test_mode``
+Clock gates are ASAP7 ICG cells. At the top their ``SE`` is driven by
+``scan_en``. In the partitions it is ``scan_en`` or ``test_mode``, so test
+mode holds the partitions' gates open in capture as well. ``test_mode`` also
 bypasses the reset synchronizers. With ``test_mode`` high and ``scan_en`` low
 (capture) the design runs its normal function, except that ``rst_n`` and
 ``presetn`` reach the flops directly, so the tester must change them only
@@ -532,3 +536,368 @@ and at the hub's entry for pairs 2 and 3. The vote word also runs on to the
 stub buffer through stations no more than 250 um apart. Station registers
 carry ``keep`` so that synthesis cannot merge the equal copies. The bus plan
 lists every station with its place, layer and hop length.
+
+Reset and test coverage
+-----------------------
+
+The tables below map each rule of this specification and of the interface
+description on resets, test mode, framing, the track table's overflow and the
+workload figures to the run or check that covers it. Bench runs are named by
+their plusargs (``test=core_reset``), project checks by their make target and
+sign-off checks by their own names. Sign-off runs every bench run on the RTL
+and, in its ``gatesim`` check, on the synthesized and final netlists of both
+levels from three random start states and from all ones. That is the only
+random start the bench gets, since on RTL it starts from zeros.
+
+A rule counts as covered only where a run does what the rule says in full. We
+judged this from the testbench code and from RTL runs of the bench with extra
+monitors, kept outside the repository, that printed the APB handshake, the
+resets and the framing state. Every run named here passed in run r09: the
+bench and ``gatesim`` at both levels, ``make fourstate``, ``make scan-shift``
+and ``make lockstep``. A partial row or a miss says what is left out.
+
+Resets in traffic
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - rule
+     - run or check
+     - what it asserts
+     - status
+   * - A core reset alone in mid-traffic resets every ``clk`` unit, and a
+       record in progress is lost (interface description, Resets).
+     - ``test=core_reset``, ``test=dense +seed=1``,
+       ``test=dense +seed=2 +test_mode=1``
+     - ``rst_n`` is held for 48 cycles, 150 and 400 cycles into the first of
+       a series of 384-stub events, while the source drives on through the
+       reset and the clear sweep. The cut event must leave no record, and every
+       later event and counter must match the model. The dense runs reset once,
+       about 200 cycles into the window of a sparse event.
+     - Partial. No core reset alone lands while an event is scanned, merged,
+       read back or sent. Both ``test=core_reset`` placements follow a drained
+       source, and the dense resets fall 197 and 243 cycles after an
+       end-of-event word, after that event's last record. Only
+       ``test=both_resets`` resets during a readback, with both resets.
+   * - An APB reset alone resets the slave only, and the register file keeps
+       its contents (interface description, Resets).
+     - ``test=apb_reset``
+     - ``presetn`` is held for 4 ``pclk`` cycles in each cycle of a
+       ``SCAN_CONFIG`` write while four full events run. Every record must
+       match the model under the settings in force, and ``SCAN_CONFIG`` must
+       read the old or the cut value, whole and stable.
+     - Covered.
+   * - An APB access in the first cycle after ``presetn`` ends.
+     - ``test=apb_reset``
+     - A transfer is set up in the ``pclk`` cycle in which ``presetn`` rises. A
+       write must be served and hold, and a read must return the old or the
+       cut value.
+     - Covered.
+   * - An APB access in the first cycle after ``rst_n`` ends. It may be
+       refused, with no effect, within eight ``pclk`` cycles of ``rst_n``
+       rising, and is served later (interface description, Resets).
+     - ``test=core_reset``
+     - After each of seven core resets a read or a write starts in the first
+       ``pclk`` cycle. A refused access must have no effect, a served read
+       must return 0x306 and a served write must hold. A read started more
+       than eight cycles later must be served.
+     - Partial. All seven first accesses are refused and no access starts in
+       the cycles between, so the cycle in which the slave serves again is
+       never crossed.
+   * - After a core reset the stub input takes no word before edge 194
+       (edge 192 in test mode), counting the first ``clk`` edge that samples
+       ``rst_n`` high as edge 1, then discards and counts every word up to
+       the first end-of-event word (Events and framing). ``STATUS[0]`` shows the open input.
+     - ``test=core_reset``, ``test=registers``, ``test=both_resets``
+     - Words driven through the reset and up to 180 cycles after it must not
+       be taken. Words from 216 cycles on are discarded up to the first
+       end-of-event word and counted in ``DISCARDED_WORDS``. ``STATUS[0]``
+       reads 0 before that word and 1 after it.
+     - Partial. The bench drives no word from 180 to 216 cycles after the
+       release, so no run checks the first word taken. RTL simulation with an
+       extra monitor gave edges 194 and 192, the figures of the rule. The
+       first stub after the discarded word then comes at a random cycle of
+       its window, not in the first cycle allowed.
+
+Minimum reset length and the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - rule
+     - run or check
+     - what it asserts
+     - status
+   * - ``rst_n`` alone at its minimum (48 ``clk`` cycles, at least four
+       ``pclk`` periods) from a random start (interface description, Resets).
+     - none
+     -
+     - Miss. Every run that starts from an unset state asserts both resets
+       together (``test=both_resets``) or holds ``rst_n`` for 64 cycles with
+       ``presetn``. The later 48-cycle resets start from states that the
+       traffic left.
+   * - ``presetn`` alone at its minimum (4 ``pclk`` cycles) from a random
+       start.
+     - none
+     -
+     - Miss, for the same reason.
+   * - Both resets at their minimums, together, from a random start.
+     - ``test=both_resets`` in ``gatesim``, ``make fourstate``
+     - Random stub and APB inputs come before any reset. After both resets a
+       read in the first cycle is refused or returns 0x306, then ``STATUS``,
+       ``SCAN_CONFIG`` and every counter read their reset values and three
+       events match the model. The four-state run starts with every flop,
+       memory word and clock-gate latch unknown.
+     - Covered.
+   * - ``rst_n`` at its minimum in each cycle of an APB transfer (interface
+       description, Resets, and Design review, DR-5).
+     - ``test=core_reset``
+     - ``rst_n`` is held for 48 cycles, started in each ``pclk`` cycle from
+       the setup phase to one cycle after ``pready`` (seven placements). The
+       cut write must never hold after the reset.
+     - Partial. The start moves in whole ``pclk`` cycles, about 10.6 ``clk``
+       cycles apart. The reset reached the register file before the request,
+       with the acknowledge raised and in the return to zero, but never in the
+       ``clk`` cycles in which the request crosses the synchronizer, is first
+       seen and is written.
+   * - ``presetn`` at its minimum in each cycle of an APB transfer.
+     - ``test=apb_reset``
+     - ``presetn`` is held for 4 ``pclk`` cycles, started in each cycle from
+       the setup phase to one cycle after ``pready`` (seven placements), with
+       the checks of the APB reset row above.
+     - Partial. ``presetn`` reaches the slave two ``pclk`` edges after it
+       falls, so the slave is reset from the third cycle of the transfer on.
+       The setup phase and the first access cycle are never hit, and every
+       cut write had already been written, so the outcome in which it has no
+       effect never occurs.
+   * - Both resets at their minimums in each cycle of an APB transfer.
+     - ``test=both_resets``
+     - Both resets start two ``pclk`` cycles into a ``SCAN_CONFIG`` write
+       during traffic. The cut write must not hold, and a write set up in the
+       first cycle after them must hold if it is served.
+     - Miss. The run has one placement only.
+
+Workload
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - rule
+     - run or check
+     - what it asserts
+     - status
+   * - One event every 477 cycles with 384 stubs each (Latency and
+       throughput).
+     - ``test=workload``, sign-off ``goals`` of the top
+     - Six back-to-back windows of 477 cycles and 384 stubs, each record
+       against the model. ``FIGURE event_cycles``, the mean spacing of the
+       events' first records, must be at most 477.
+     - Covered (477 in run r09).
+   * - The last record leaves at most 320 cycles after the end-of-event word
+       is on the stub input pins (Latency and throughput).
+     - every bench run
+     - The bench fails any event whose last record comes later.
+     - Covered (300 cycles at most in run r09).
+   * - The last record leaves within three windows (1431 cycles) of the
+       event's first stub.
+     - ``test=workload``, sign-off ``goals`` of the top
+     - ``FIGURE latency_cycles``, the longest time from an event's first word
+       to its last record, must be at most 1431.
+     - Covered (776 in run r09).
+
+Framing breaches and the track table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - rule
+     - run or check
+     - what it asserts
+     - status
+   * - A stub after the 384th of an event is dropped, counted in
+       ``DROPPED_STUBS`` and flagged in the last record (Events and framing).
+     - ``test=breach``, ``test=random``, ``test=registers``
+     - 385 stubs in one window and 455 in one merged event, with the legal
+       events around them. Records, flags and counters must match the model,
+       and the breach run must produce exactly 72 drops, 3 merges and 7 events.
+     - Covered.
+   * - An end-of-event word less than 477 cycles after the last one passed on
+       is absorbed and counted in ``MERGED_EVENTS``. The merged event carries
+       the closing word's tag and the ``merged`` flag, and the 384-stub limit
+       applies to it.
+     - ``test=breach``, ``test=random +seed=2``
+     - Windows of 1, 10 and 476 cycles are absorbed and one of 477 is passed
+       on. The 455-stub merged event loses 71 stubs. ``test=random +seed=2``
+       absorbs one word 161 cycles after the last.
+     - Covered.
+   * - After a core reset the words up to and including the first
+       end-of-event word are discarded and counted, so the first event
+       reported is complete.
+     - ``test=core_reset``
+     - The source resumes in mid-event after each reset. Its tail must be
+       counted in ``DISCARDED_WORDS``, and the cut event must leave no record.
+     - Covered.
+   * - The 477-cycle spacing after a reset is counted from the discarded
+       end-of-event word.
+     - every bench run
+     - The first end-of-event word passed on after a reset must close its
+       event.
+     - Partial. Every run places that word exactly 477 cycles or more after
+       the discarded one, so an early word there is never sent.
+   * - More than eight candidates survive in an event. The eight best are
+       kept, the last record has ``overflow`` set and ``TABLE_OVERFLOWS``
+       counts the event (Merge and track table).
+     - ``test=overflow``, ``test=registers``
+     - Two events with twelve tracks in separate row bands, an event of ties
+       and an event with a truncated row. The run fails unless at least two
+       events overflow, and the kept tracks, their order, the flags and the
+       counter must match the model.
+     - Covered.
+
+The source's duty to send an end-of-event word when it starts from idle has
+no behaviour of its own in the design beyond the discard after a reset, so it
+has no row.
+
+Scan and lockstep
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - rule
+     - run or check
+     - what it asserts
+     - status
+   * - Every flop of both levels is on a chain, no chain mixes ``clk`` and
+       ``pclk``, and every chain shifts (Clocks, resets and test, and
+       interface description, Scan).
+     - ``make scan-shift``, ``make scan-shift-bad``
+     - On the routed netlists of the partition, of the top with the
+       partitions as ports, and of the assembled top, with ``scan_en`` and
+       ``test_mode`` high and the functional inputs random in every cycle,
+       each chain must return its random pattern after exactly its length,
+       from two start states. Every flop must be on a chain with one clock.
+       The check must fail on an open chain, a plain flop, ``scan_en`` tied
+       low and a rewired scan input.
+     - Covered (4, 9 and 9 chains, 44,339 flops in the assembled top in run
+       r09).
+   * - Chain ``i`` runs through the top's own ``clk`` flops and then the four
+       chains of partition ``i``, and chain 8 holds the ``pclk`` flops
+       (interface description, Top-level ports).
+     - ``make scan-shift``
+     - The assembled level prints each chain's segments.
+     - Partial. The order is printed but not checked (it matched in run r09).
+   * - In shift both clocks run at 10 ns and the clock gates pass the clock
+       with ``SE`` driven by ``scan_en``.
+     - ``make scan-shift``, sign-off ``slack`` in shift mode
+     - The shift simulation runs at 10 ns, and a chain behind a closed gate
+       would fail it (the case with ``scan_en`` tied low).
+     - Covered.
+   * - The eight partitions run in lockstep, and the reset reaches them as a
+       data bit through the two vote stations, so all leave reset in the same
+       cycle (Stations, and Clocks, resets and test).
+     - ``make lockstep``, ``make lockstep-bad``
+     - On the routed netlists of both levels, 300 events at 477-cycle windows
+       from two random starts. Every vote word must reach all eight input
+       registers three cycles after the launch register, with the same reset
+       bit in all eight. Every candidate row must leave at ``SCAN_DELAY`` plus
+       its row and reach the merge three cycles later, and the records must
+       equal the RTL's.
+     - Covered. The run releases the reset once, after 64 cycles.
+
+Other reset and test rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 34 26
+
+   * - rule
+     - run or check
+     - what it asserts
+     - status
+   * - No control output is unknown after reset (four-state reset run).
+     - ``make fourstate``, ``make fourstate-cases``
+     - The RTL and its elaborated netlist run in Icarus with both resets at
+       their minimums from an all-unknown start and every clock gate closed.
+       ``track_out_valid``, every record, each partition's ``cand_data``,
+       ``pready``, ``pslverr``, ``prdata`` with ``pready`` and every clock-gate
+       enable must be known, every event must report its track, and every
+       register must read a known value. The check must fail without the
+       clear sweep and with a gate that stays closed in reset.
+     - Covered.
+   * - After every core reset each partition writes zeros to all 128
+       addresses of every column before it takes a vote (Column memories).
+     - ``make fourstate``, ``gatesim`` of every run, ``test=core_reset``
+     - Memories start unknown (four-state), random or all ones (``gatesim``),
+       or hold the partial votes of a cut event, and the following events
+       must match the model. An assertion in the vote unit fails any vote
+       written during the sweep.
+     - Covered.
+   * - ``htf_clock_gate`` holds its gate open while its domain's reset is
+       asserted (Clocks, resets and test).
+     - ``make fourstate``, ``make fourstate-cases``
+     - The gate cells start closed, and the case whose gate ignores the reset
+       must fail.
+     - Covered.
+   * - Each reset is synchronized in its own domain (Clocks, resets and
+       test).
+     - sign-off ``crossings``
+     - ``rst_n`` and ``presetn`` must each enter a two-flop reset synchronizer
+       in functional mode.
+     - Covered.
+   * - While the slave sees the core in reset it refuses every transfer in
+       its first access cycle with zero data (interface description, Resets
+       and APB timing).
+     - ``test=core_reset``
+     - A read during a 200-cycle core reset must end after two ``pclk``
+       cycles with ``pslverr`` and zero data.
+     - Covered.
+   * - ``pready`` is low from the third ``pclk`` edge after ``presetn`` falls
+       until the reset ends.
+     - every bench run, ``test=apb_reset``
+     - The bench judges ``pready`` at every ``pclk`` edge of an APB reset from
+       the fourth on, which sees the value left by the third.
+     - Covered. At the 4-cycle minimum only the value after the third edge
+       falls in that window.
+   * - ``track_out_valid`` is low from the fifth ``clk`` edge after ``rst_n``
+       falls until the first record after the reset.
+     - ``test=core_reset``, ``test=both_resets``, ``test=dense``
+     - Any record after that edge that no event accounts for fails.
+     - Covered.
+   * - After an APB reset the slave waits for the core's acknowledge to fall
+       before it starts the next transfer.
+     - ``test=apb_reset``
+     - The write set up in the first cycle after the reset must be served and
+       hold.
+     - Partial. In every run the acknowledge had fallen before the slave left
+       reset. With a 943 ps ``clk`` and a 4-cycle ``presetn`` it always does,
+       so the wait is never exercised.
+   * - With ``test_mode`` high and ``scan_en`` low the design runs its normal
+       function (Clocks, resets and test).
+     - ``test=dense +seed=2 +test_mode=1``
+     - 150 sparse events with their own settings and a core reset in mid-run,
+       each record against the model.
+     - Covered.
+   * - ``test_mode`` passes ``rst_n`` and ``presetn`` around their
+       synchronizers.
+     - ``test=dense +seed=2 +test_mode=1``
+     - The run resets through the bypass, but every check it makes holds with
+       or without it.
+     - Partial. No figure of this specification depends on the bypass, so
+       no run can tell it is there.
+   * - ``test_mode`` forces the partition's clock gates open (interface
+       description, Partition ports). The partition drives the gates' ``SE``
+       from ``scan_en`` or ``test_mode``.
+     - none
+     -
+     - Miss. It shows at no port, and shift has ``scan_en`` high anyway.
