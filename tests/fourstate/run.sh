@@ -79,21 +79,15 @@ judge() {
 # RTL AS WRITTEN
 # Icarus takes the else branch of an if statement whose condition is
 # unknown, so RTL simulation can hide an unknown that the elaborated
-# netlist below passes on through its multiplexers. Both must pass.
-if timeout $TOOL_SECONDS iverilog -g2012 -o "$out/sim_rtl.vvp" -s htf_fourstate_tb $models $rtl_paths \
+# netlist below passes on through its multiplexers. Both must pass, and an
+# RTL that Icarus rejects fails the check.
+if ! timeout $TOOL_SECONDS iverilog -g2012 -o "$out/sim_rtl.vvp" -s htf_fourstate_tb $models $rtl_paths \
     $here/htf_fourstate_tb.sv > "$out/iverilog_rtl.log" 2>&1; then
-  simulate rtl
-  judge rtl
-else
-  if grep -q "^$here/.*: error:" "$out/iverilog_rtl.log"; then
-    grep "^$here/.*: error:" "$out/iverilog_rtl.log"
-    error "the testbench does not compile"
-  fi
-  echo "== rtl: Icarus rejects the RTL, $(grep -Ec ': (error|assert):' "$out/iverilog_rtl.log") errors, at:"
-  grep -E ': (error|assert):' "$out/iverilog_rtl.log" | cut -d: -f1,2 | sort -u -t: -k1,1 -k2,2n \
-    | sed "s|^$src/||" | tr '\n' ' ' | fold -s -w 100 | sed 's/^/  /'
-  echo
+  grep -v warning "$out/iverilog_rtl.log" | head -20
+  error "Icarus rejects the RTL or the testbench"
 fi
+simulate rtl
+judge rtl
 
 # YOSYS ELABORATION
 # Processes become flops and multiplexers, nothing is optimised, and the
