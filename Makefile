@@ -163,6 +163,7 @@ include tests/targets/targets.mk
 include tests/fourstate/fourstate.mk
 include flow/handoff/handoff.mk
 include scripts/integration.mk
+include tests/handoff/handoff.mk
 
 # SIGN-OFF
 # The partition from the sources to GDS and views; then the top's build

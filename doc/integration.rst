@@ -329,6 +329,47 @@ which sign-off does not run.
      - 658 (estimate)
      -
 
+Hand-off views
+--------------
+
+``make handoff`` writes every view of both levels into ``build/handoff``
+from the final databases, with ``MANIFEST.tsv`` listing each file's level,
+view, corner, mode, size, checksum, commit and run. The kit has one set of
+extraction rules, so each level has one SPEF, which serves SS, TT and FF. The
+top's abstract is a 640 x 320 um macro whose M1 to M7 obstructions cover
+the L only. The kit's technology LEF does not define the OVERLAP layer, so
+the L is given by those obstructions and not by an OVERLAP shape. The top's
+GDS carries the L on the boundary layer (100/0), and the notch holds no
+shape.
+
+``make handoff-check`` reads the views back. The top's LEF pins, the GDS
+labels and the netlist ports must agree one to one, and each label must lie
+on its pin. The top's Liberty view at each corner is then timed in ``sta``
+under a chip-level SDC that puts the ports at the budgets above, and its
+port slacks are compared with a flat run of both levels' netlists and SPEF
+under the same SDC (functional mode only). Run on r09's views, the check
+passed, but only with a wide tolerance (88, 68 and 57 ps at SS, TT and FF).
+The view's hold slacks are optimistic by up to 72 ps at SS and 37 ps at FF,
+and its input setup slacks by up to 50 ps at SS. ``write_timing_model``
+leaves the 5% OCV derate out of the view, and it gives each clocked output
+one table, from the late paths, for hold as well as setup. The chip should
+therefore time hold at the block's ports on the netlists and SPEF of the
+hand-off, and use the Liberty view for placement and setup only, with
+propagated clocks. The clock latency that the view states (325 to 334 ps
+at SS) leaves out the partitions' own tree, and the table of clock latency
+above gives the real arrival.
+
+The SDC files of the hand-off are the block's own constraints by mode,
+written as plain SDC. Their port budgets count from a register inside the
+block (``-reference_pin``), so the chip-level budgets are the ones stated
+under Port budgets and APB. In shift mode ``test_mode`` is 1, and OpenSTA
+passes no clock through an ICG cell whose ``SE`` is held at 1, so in
+OpenSTA the registers behind the clock gates are untimed in that mode. The
+project's flat timing holds the gates' ``SE`` pins at 0 for that reason.
+The partition's GDS holds its placement blockages on layer 31/0, a layer
+number that the kit's layer map does not use, which the kit's stream-out
+gives them.
+
 Open items
 ----------
 
