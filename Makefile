@@ -169,12 +169,12 @@ include tests/handoff/handoff.mk
 # The partition from the sources to GDS and views; then the top's build
 # beside the partition's sign-off run; then the top's sign-off run, whose
 # check of the levels reads the partition's run, beside the project's own
-# checks. Everything runs on after a failure, and the target fails if
-# anything did. Each sign-off run takes $(THREADS) threads, the top's
-# detailed routing $(ROUTE_THREADS).
+# checks and the hand-off views with their read-back check. Everything runs
+# on after a failure, and the target fails if anything did. Each sign-off
+# run takes $(THREADS) threads, the top's detailed routing $(ROUTE_THREADS).
 SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad partition-budgets partition-budgets-bad bus-plan bus-plan-bad \
   scan-shift scan-shift-bad lockstep lockstep-bad targets targets-bad fourstate fourstate-cases \
-  cell-breakdown cell-breakdown-bad
+  cell-breakdown cell-breakdown-bad handoff handoff-check handoff-check-bad
 
 .PHONY: signoff signoff-checks cell-breakdown cell-breakdown-bad
 signoff:
