@@ -10,7 +10,8 @@ SLICE_DESIGN := designs/htf_slice.json
 SLICE_RTL ?= $(call design_files,$(SLICE_DESIGN))
 SLICE_FUNC_SDC := constraints/htf_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/htf_slice_shift.sdc
-SLICE_COMMON := flow/common/kit.tcl flow/common/openroad.tcl flow/common/report.tcl flow/slice/config.tcl
+SLICE_COMMON := flow/common/kit.tcl flow/common/openroad.tcl flow/common/report.tcl flow/common/scan_order.tcl \
+  flow/slice/config.tcl
 SLICE_ENV := BUILD_DIR=$(SLICE_BUILD) THREADS=$(THREADS)
 SLICE_CORNERS := SS TT FF
 SLICE_LIBS := $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/htf_slice_$(corner).lib)

@@ -31,7 +31,7 @@ reason = "bit 4 of each candidate slot's column field; the field is 5 bits wide 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and stitched after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after synthesis, stitched after global placement and reordered by clock leaf after the clock tree; the RTL ties scan_out low"
 
 # PORT BUDGETS
 # Set in the functional SDC from the routed top's hops in all eight

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/scan_order.tcl
 
 set_thread_count $thread_count
 

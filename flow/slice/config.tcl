@@ -42,6 +42,11 @@ set place_density 0.60
 # SCAN
 set scan_chain_count 4
 set scan_enable_port scan_en
+# On the built tree the chains are reordered leaf by leaf. The next leaf is
+# taken by distance, and each ps by which it is clocked later than the
+# current one at the hold corner counts as this much wire (um).
+set scan_order_corner FF
+set scan_order_penalty_um 2.0
 
 # CLOCK TREE
 # Clock buffers in the first Vt flavour. The root buffer drives the trunk

@@ -116,6 +116,19 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by place before the tree existed, so half of
+# their hops ran between leaves and hold repair buffered those hardest.
+# Each chain is now run leaf by leaf, with its own flops and both ends
+# kept. The moved scan inputs get the slew repair that placement gave the
+# rest, and the buffers left idle go after it, since repair_design crashed
+# on a database whose buffers had just been destroyed.
+estimate_parasitics -placement
+puts [reorder_scan_chains $scan_order_corner $scan_order_penalty_um $report_dir/scan_order.txt]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+puts "buffers left idle by the scan order: [remove_idle_scan_buffers]"
+
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

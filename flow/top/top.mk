@@ -15,7 +15,8 @@ TOP_SLICE_LEF ?= $(SLICE_BUILD)/htf_slice.lef
 TOP_SLICE_LIB ?= $(SLICE_BUILD)/htf_slice_%CORNER%.lib
 TOP_SLICE_LIBS = $(sort $(foreach corner,SS FF,$(subst %CORNER%,$(corner),$(TOP_SLICE_LIB))))
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
-TOP_COMMON := flow/common/kit.tcl flow/common/openroad.tcl flow/common/report.tcl flow/top/config.tcl
+TOP_COMMON := flow/common/kit.tcl flow/common/openroad.tcl flow/common/report.tcl flow/common/scan_order.tcl \
+  flow/top/config.tcl
 TOP_ENV := BUILD_DIR=$(TOP_BUILD) THREADS=$(THREADS) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
   SLICE_GDS=$(TOP_SLICE_GDS)
 TOP_VIEWS = $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
