@@ -113,14 +113,18 @@ Closed:
 Open:
 
 - The top's whole sign-off run on r09 and its recorded figures.
-- Placed size: 292,968 cells in r09 against the plan's 210,000, which
-  counted no cell that the flow adds. The specification's "Placed size"
-  gives the breakdown and the corrected plan. Hold buffers on scan hops
-  are the largest added class (43,907 in r09). Ordering the chains by clock-tree
-  leaf after the tree removed 1,533 hold buffers from the partition and
-  1,042 from the top at the clock-tree stage, with no loss of slack there
-  (experiment x1, `runs/x1_scan_order.rst`), about 13,300 cells over the
-  whole design; the flow does not contain that step yet.
+- Placed size: 292,968 cells in r09 and r10 against the plan's 210,000,
+  which counted no cell that the flow adds. The specification's "Placed
+  size" gives the breakdown and the corrected plan. Hold buffers on scan
+  hops are the largest added class (43,907 in r09). From commit 74198bf the
+  partition orders its chains by clock leaf after the tree: run x2
+  (`runs/x2_scan_order_slice.rst`) took that through the partition's flow
+  and sign-off (27 checks pass, 31,890 placed cells against 33,411, 12,168
+  fewer over the eight partitions, setup +29.8 ps, hold +14.2 ps at FF). No
+  top has been built on that partition yet, and the top's own chains keep
+  their stitched order (x1 measured 1,042 fewer hold buffers there at the
+  clock-tree stage), so the README's figures are those of the flow before
+  the step.
 - The ECO stage routes the whole level again after any edit (21 minutes
   for the partition, 64 for the top on 8 threads), since the router's
   incremental mode stopped on pins that had lost their access points.
@@ -135,13 +139,16 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks below; about four hours on this machine (r08); `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv` |
+| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks and the hand-off views below; about five hours on this machine with `THREADS=4 ROUTE_THREADS=8` (r09); `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv` |
 | `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
 | `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
 | `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
 | `make targets` | utilization, channels, spine, SLVT share and the partition's ports on the final layouts |
 | `make fourstate` | the four-state simulation after reset |
 | `make cell-breakdown` | the placed cells of both levels by class, from the final databases, into `doc/cell_breakdown_table.rst` (`RUN_NAME` names the run) |
+| `make handoff` | every hand-off view into `build/handoff`: GDS, abstracts, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF and SDC by mode of both levels, the budgets and the bus plan, with `MANIFEST.tsv` (level, view, corner, mode, size, checksum, commit, run) |
+| `make handoff-check` | reads the top's views back: LEF pins, GDS labels and netlist ports agree, and the Liberty view's port slacks at each corner against the flat run |
+| `make pin-table` | the top's pins by edge and its supply straps, from the final database, into `doc/integration_pins_table.rst` |
 
 Each project check has a target with the suffix `-bad` (or `-cases`) that
 runs it on its bad inputs and passes only when the check fails there.
@@ -155,4 +162,7 @@ runs it on its bad inputs and passes only when the check fails there.
 - `doc/design_review.rst`: the review table
 - `doc/bus_plan.rst`, `doc/partition_budgets.rst`: the buses across the top
   and the partition's port budgets, with tables generated from the layout
+- `doc/integration.rst`: what chip integration needs to place, power, clock,
+  time and test the block, with the pin table generated from the layout
+- `doc/cell_breakdown_table.rst`: the placed cells of both levels by class
 - `runs/`: the run table and a record of each run that decided something
