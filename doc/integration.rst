@@ -9,12 +9,9 @@ south edge. The block holds eight hardened partitions (``htf_slice``) and
 six stub-buffer memories, routes its signals on M2 to M7 and carries its
 supply on M8 and M9.
 
-Every measured figure comes from run r09 (``make signoff`` on a clean
-checkout of 07ca855, resumed on bb76c45 from the partition's ECO stage). The
-partition passed its whole sign-off run there. The top's sign-off run was
-cut short after its power, IR, parasitics, clock and timing checks had
-ended, so the top's figures below come from those reports, and the rest is
-listed under open items. Times are at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+Every measured figure comes from run r09 or run r10, which built the same
+layout (``make signoff`` on clean checkouts; r10 of commit 8630d71 passed
+sign-off at both levels with every project check). Times are at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 and FF (0.77 V, 0 C) as named.
 
 Outline and pins
@@ -373,17 +370,12 @@ gives them.
 Open items
 ----------
 
-Sign-off's list of open items holds one row. Run r09 did not end: the
-partition passed its whole sign-off run, but the top's run stopped with DRC,
-routing, the RTL comparison, the check of the levels, the goals and the
-record not finished, and r09's cell-breakdown step failed on a gate clone
-that the script did not classify (fixed since). The top's DRC last passed in
-run r08.
+Sign-off's list of open items is empty for run r10. The top's figures in
+these notes are those of its sign-off run. The hand-off views of r10 were
+built and read back with the hand-off target of a later commit.
 
 Known limitations:
 
-- The block is not signed off. The top's whole sign-off run on r09 and its
-  recorded figures are open.
 - The kit's memories (``fakeram_256x64`` at the top, ``fakeregfile_128x64``
   in the partitions) have no layout, so their cells in the GDS are empty, and
   their timing and power are typical-only. Timing derates them by 10% and
@@ -394,9 +386,9 @@ Known limitations:
   Electromigration is not judged.
 - The block has 292,968 placed cells against the plan's 210,000, which
   counted no cell that the flow adds. Hold buffers on scan hops are the
-  largest added class, and ordering the chains by clock-tree leaf would
-  remove about 13,300 over the whole design, a step that the flow does not
-  contain yet.
+  largest added class. The partition now orders its chains by clock-tree
+  leaf after the tree, which removes about 12,200 cells over the eight
+  copies; no top has been built on that partition yet.
 - The ECO stage routes the whole level again after any edit (64 minutes for
   the top on 8 threads), since the router's incremental mode stopped on pins
   that had lost their access points.

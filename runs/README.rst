@@ -134,7 +134,7 @@ on the memories' typical-only timing (derated by 10%) are estimates.
    * - r09
      - htf_top
      - 07ca855, resumed on bb76c45
-     - ECO, extracted (sign-off run not ended in this record)
+     - sign-off: every check passed but goals, which a partial rerun could not judge
      - +31.6
      - 0
      - +9.9
@@ -142,6 +142,39 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 0 markers
      - 3,988
      - 25,680
+   * - r10
+     - htf_slice
+     - 8630d71
+     - sign-off (make signoff, clean checkout), SIGNOFF PASS
+     - +20.8
+     - 0
+     - +17.7
+     - 0
+     - 0 markers, DRC pass
+     - 4,655
+     - 33,411
+   * - r10
+     - htf_top
+     - 8630d71
+     - sign-off (make signoff, clean checkout), SIGNOFF PASS
+     - +31.6
+     - 0
+     - +9.9
+     - 0
+     - 0 markers
+     - 3,988
+     - 25,680
+   * - x2
+     - htf_slice
+     - 74198bf (partition scan order by clock leaf, on a clone of bb24a86)
+     - sign-off: 27 checks pass, record fails on the smaller cell area
+     - +29.8
+     - 0
+     - +14.2
+     - 0
+     - 0 markers, DRC pass
+     - 4,539
+     - 31,890
    * - e1
      - htf_slice
      - 2b868fc (ECO stage on the routed partition of s5, working tree of ca60fce)
@@ -156,10 +189,10 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage).
+``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
-it; runs r04 to r09 are built from it.
+it; runs r04 to r10 and x2 are built from it.
 
 Outlines at 52% partition utilization (r04, r05): the partition is
 113.00 x 147.42 um (16,659 um2 outline, 16,096 um2 core); the die is an L of

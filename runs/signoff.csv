@@ -13,3 +13,18 @@ htf_slice,setup_slack_ns,0.020773
 htf_slice,synth_cells,25803
 htf_slice,timed_endpoints,24590
 htf_slice,wire_length_um,225994
+htf_top,bench_event_cycles,477
+htf_top,bench_latency_cycles,776
+htf_top,cell_area_um2,3988.2
+htf_top,core_area_um2,202685
+htf_top,die_area_um2,204800
+htf_top,excepted_endpoints,184
+htf_top,exceptions,16
+htf_top,hold_slack_ns,0.009537
+htf_top,max_delays_ns,10.943
+htf_top,period_ns,0.943
+htf_top,power_mw,658.067
+htf_top,setup_slack_ns,0.031558
+htf_top,synth_cells,21166
+htf_top,timed_endpoints,21062
+htf_top,wire_length_um,330402

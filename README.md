@@ -13,52 +13,58 @@ output-link block in the notch.
 
 ## Targets and results
 
-Run r08 is `make signoff` on a clean checkout of commit 99172c7: both levels
-from the RTL (frozen at bec9714) to GDS, both whole sign-off runs and the
-project's own checks. Its record is `runs/r08_signoff.rst`. Run r09 is
-`make signoff` on a clean checkout of commit 07ca855, resumed on bb76c45
-from the partition's ECO stage after two fixes of that stage (record
-`runs/r09_signoff.rst`). Its partition passed sign-off; the top's sign-off
-run and the project's own checks had not ended when these figures were
-taken, so rows marked r08 keep r08's figures.
+Run r10 is `make signoff` on a clean checkout of commit 8630d71: both
+levels from the RTL (frozen at bec9714) to GDS, both whole sign-off runs and
+the project's own checks (record `runs/r10_signoff.rst`). It repeats run r09
+(`runs/r09_signoff.rst`) in one run, and every stage gave r09's figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +20.8 ps (SS), hold +17.7 ps (FF), sign-off's timing | r09 |
-| port skew at SS | within 47 ps of the mean clock arrival | partition 35.4 ps (sign-off, r09); top 38.7 ps (own measurement of the routed r09 top; sign-off's run not ended) | r09 |
-| core clock at SS, top | 943 ps | sign-off's timing passes in both modes at SS, TT and FF; flow: setup +25.6 ps (SS), hold +20.2 ps (SS) and +6.2 ps (FF) | r08 |
-| flat timing across both levels | no negative slack | func: setup +20.8 ps (SS), hold +9.9 ps (FF); shift: hold +9.9 ps (FF) | r09 |
-| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.5 ps (cand_data hold) | r09 |
-| event throughput (testbench workload) | at most 477 cycles per event | 477 | r08 |
-| latency, first stub to last record | at most 1431 cycles | 776 | r08 |
-| partition size | about 33,400 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,411 placed, 16 SRAMs | r09 |
-| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,680 placed, 6 SRAMs (flow count) | r09 |
-| whole design | about 293,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 292,968 placed, 134 SRAMs | r09 |
-| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r08 |
-| partition utilization | 52% | 52.5% placed, 57.0% after the tree and repair | r08 |
-| channels between partitions | at most 12 um | 7.96 um | r08 |
-| SLVT share | at most 32% | 0% | r08 |
-| static IR drop, partition | its 1% share | 0.47% (estimate: memories typical-only) | r09 |
-| static IR drop, top | its 2% share | 1.45% VDD, 1.73% VSS | r08 |
-| partition power at the workload | | 76.1 mW (estimate) | r08 |
-| DRC, LVS | no error beyond a stock block's | pass at both levels | r08 |
-| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r08 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +20.8 ps (SS), hold +17.7 ps (FF), sign-off's timing in both modes at SS, TT and FF | r10 |
+| core clock, top | 943 ps | setup +31.6 ps (SS), hold +9.9 ps (func, FF) and +9.5 ps (shift, FF), sign-off's timing in both modes at SS, TT and FF | r10 |
+| port skew at SS | within 47 ps of the mean clock arrival | partition 35.4 ps, top 38.4 ps (sign-off) | r10 |
+| flat timing across both levels | no negative slack | func: setup +20.8 ps (SS), hold +9.9 ps (FF); shift: hold +9.9 ps (FF) | r10 |
+| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.5 ps (cand_data hold) | r10 |
+| event throughput (testbench workload) | at most 477 cycles per event | 477 | r10 |
+| latency, first stub to last record | at most 1431 cycles | 776 | r10 |
+| partition size | about 33,400 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,411 placed, 16 SRAMs | r10 |
+| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,680 placed, 6 SRAMs | r10 |
+| whole design | about 293,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 292,968 placed, 134 SRAMs | r10 |
+| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r10 |
+| partition utilization | 52% | 52.7% placed, 57.0% after the tree and repair | r10 |
+| channels between partitions | at most 12 um | 7.96 um | r10 |
+| SLVT share | at most 32% | 0% | r10 |
+| static IR drop, partition | its 1% share | 0.47% (estimate: memories typical-only) | r10 |
+| static IR drop, top | its 2% share | 1.75% on the worse rail (estimate: memories typical-only) | r10 |
+| power at the workload | | partition 76.1 mW, whole block 658 mW (estimates) | r10 |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | r10 |
+| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r10 |
 
 ## Status
 
-The design is not signed off. Run r09 (`make signoff` from a clean
-checkout, record `runs/r09_signoff.rst`) gave the partition SIGNOFF PASS:
-port skew 35.4 ps against 47, worst data slew 266 ps against 320, setup
-+20.8 ps at SS, hold +17.7 ps at FF, its figures recorded in
-`runs/signoff.csv`. The top was built to GDS on that partition (setup
-+31.6 ps at SS, hold +9.9 ps at FF, no router marker). Its whole sign-off
-run had passed 23 checks, clocks, slack, electrical, IR, LVS and mutants
-among them, and was still running DRC, routing and rtl when this landed,
-so those, the check of the levels and the top's recorded figures are open.
-Flat timing, budgets, scan shift, lockstep, bus plan and targets passed on
-r09; r09's cell-breakdown step failed on a gate clone that the script did
-not classify (fixed since, and run by hand). `signoff/pending` lists
-that as its one row.
+The design passed sign-off in run r10: `make signoff` on a clean checkout
+of commit 8630d71 gave SIGNOFF PASS at `htf_slice` (27 checks) and at
+`htf_top` (28 checks), and every project check passed in the same run
+(flat timing, budgets, bus plan, scan shift, lockstep, targets, four-state,
+cell breakdown, and each check's bad cases). Both levels' figures are
+recorded in `runs/signoff.csv`. `signoff/pending` is empty. The run was
+stopped once, when the kernel killed the top's detailed route for want of
+memory (a CI run had been started beside it), and `make signoff` was
+started again in the same folder with no file changed. The stages are
+stamped by content, so it went on from the top's global route.
+
+Later commits, which r10 did not run:
+
+- The hand-off target (`make handoff`), its read-back check and the pin
+  table. Run on r10's databases they built all 26 files and passed, with
+  the Liberty view's limits written in the integration notes.
+- The partition orders its scan chains by clock leaf after the tree
+  (74198bf). Run x2 took that partition through its flow and sign-off (27
+  checks pass, 1,521 fewer placed cells), but no top has been built on it.
+- `make signoff` also builds the hand-off views and runs their check. The
+  four-state check now fails when Icarus rejects the RTL.
+
+The next `make signoff` from a clean checkout runs all of these together.
 
 What changed from r08 to r09:
 
@@ -86,9 +92,13 @@ Closed:
   the whole RTL at full size (16 columns, 134 memories); a reference model
   and a self-checking testbench of twelve runs written from the
   specification.
-- `make signoff` from a clean checkout (r08): both levels to GDS, the
+- `make signoff` from a clean checkout (r10): both levels to GDS, the
   partition's abstract and its timing views written one corner at a time,
-  both whole sign-off runs, the project's checks.
+  SIGNOFF PASS at both levels, every project check passing.
+- Hand-off: every view of both levels with a manifest (`make handoff`), read
+  back by `make handoff-check`, built and passed on r10's databases; the
+  integration notes (`doc/integration.rst`) with the pin table generated
+  from the layout; the reset and test coverage table in the specification.
 - Top, r08: static IR drop within its share after the grid was rebuilt
   (1.73%; r07: 5.2%), DRC clean (r07: 43,209 V6 spacing markers), no router
   marker, no slew over the limit, hold met in shift
@@ -112,19 +122,28 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run on r09 and its recorded figures.
-- Placed size: 292,968 cells in r09 and r10 against the plan's 210,000,
-  which counted no cell that the flow adds. The specification's "Placed
-  size" gives the breakdown and the corrected plan. Hold buffers on scan
-  hops are the largest added class (43,907 in r09). From commit 74198bf the
-  partition orders its chains by clock leaf after the tree: run x2
+- Release 1.0: a clean `make signoff` of the final commit (with the
+  partition's scan order and the hand-off steps), `signoff run --release`
+  at both levels and the tag.
+- Placed size: 292,968 cells in r10 against the plan's 210,000, which
+  counted no cell that the flow adds. The specification's "Placed size"
+  gives the breakdown and the corrected plan. Hold buffers on scan hops are
+  the largest added class (43,907). From commit 74198bf the partition
+  orders its chains by clock leaf after the tree: run x2
   (`runs/x2_scan_order_slice.rst`) took that through the partition's flow
-  and sign-off (27 checks pass, 31,890 placed cells against 33,411, 12,168
-  fewer over the eight partitions, setup +29.8 ps, hold +14.2 ps at FF). No
-  top has been built on that partition yet, and the top's own chains keep
-  their stitched order (x1 measured 1,042 fewer hold buffers there at the
-  clock-tree stage), so the README's figures are those of the flow before
-  the step.
+  and sign-off (31,890 placed cells against 33,411, 12,168 fewer over the
+  eight partitions, setup +29.8 ps, hold +14.2 ps at FF). The top's own
+  chains keep their stitched order (x1 measured 1,042 fewer hold buffers
+  there at the clock-tree stage).
+- The top's Liberty views are optimistic for hold by up to 72 ps at SS
+  against flat timing, since `write_timing_model` drops the OCV derate, so
+  the read-back check holds them only to 88, 68 and 57 ps at SS, TT and FF.
+  The integration notes ask the chip to time hold at the ports on the
+  netlists and SPEF.
+- Reset and test coverage: 10 rules of the specification are covered only
+  in part and 4 not at all (the table in the specification gives each
+  reason), among them each reset alone at its minimum length from a random
+  start and a core reset in every `clk` cycle of an APB transfer.
 - The ECO stage routes the whole level again after any edit (21 minutes
   for the partition, 64 for the top on 8 threads), since the router's
   incremental mode stopped on pins that had lost their access points.
