@@ -1,6 +1,7 @@
 # Repair on the routed, extracted database, sourced by each level's ECO
 # stage once its database, views and SDC are loaded. The level sets
-# eco_margins (slew and capacitance in percent, setup and hold in ps).
+# eco_margins (slew and capacitance in percent, setup and hold in ps) and
+# read_level_sdc.
 set block [ord::get_db_block]
 
 # ROUTED PARASITICS
@@ -64,7 +65,12 @@ proc write_eco_checks {suffix} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold_$suffix.txt
 }
 
+# The SDC follows the routed parasitics, since its port budgets count from
+# the clock arrival that it measures when read. Read over estimated wires,
+# the top's stub inputs were timed from a register 15 ps later than the one
+# that sign-off takes (run r11).
 read_routed_spef $build_dir/9_detail_route.spef
+read_level_sdc
 set before [eco_figures]
 set misses [eco_misses $before]
 write_eco_checks before

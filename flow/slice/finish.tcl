@@ -5,8 +5,6 @@ set report_dir $build_dir/reports
 
 read_db $build_dir/10_eco.odb
 read_kit_libs $repair_corners [list $column_macro]
-set ::clock_tree_built 1
-read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
@@ -33,6 +31,10 @@ write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
 # FINAL TIMING
+# Read after the parasitics, as sign-off reads it, for the port budgets' clock arrival
+set ::clock_tree_built 1
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \

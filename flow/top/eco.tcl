@@ -7,9 +7,12 @@ read_db $build_dir/9_detail_route.odb
 read_kit_libs $repair_corners [list $ram_macro]
 read_slice_libs $repair_corners
 set ::clock_tree_built 1
-read_top_sdc
 set_kit_rc
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc read_level_sdc {} {
+  read_top_sdc
+}
 
 source flow/common/eco.tcl

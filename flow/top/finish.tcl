@@ -6,8 +6,6 @@ set report_dir $build_dir/reports
 read_db $build_dir/10_eco.odb
 read_kit_libs $repair_corners [list $ram_macro]
 read_slice_libs $repair_corners
-set ::clock_tree_built 1
-read_top_sdc
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
@@ -36,6 +34,10 @@ foreach corner $repair_corners {
 }
 
 # FINAL TIMING
+# Read after the parasitics, as sign-off reads it, for the port budgets' clock arrival
+set ::clock_tree_built 1
+read_top_sdc
+
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
