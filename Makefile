@@ -120,9 +120,13 @@ $(SLICE_BUILD)/%.png: $(SLICE_BUILD)/%.def scripts/layout_image.py
 
 # SIGN-OFF
 # SIGNOFF_RECORD=--record writes a run's figures to runs/signoff.csv.
+# SIGNOFF_RELEASE=1 applies the release bars, which compare the figures with
+# the committed record, so the two are never set together.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_OPTIONS = $(SIGNOFF_RECORD) $(if $(SIGNOFF_RELEASE),--release)
 slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/synth.v
-	signoff run signoff/htf_slice.toml --out build/signoff/htf_slice -j $(THREADS) $(SIGNOFF_RECORD)
+	signoff run signoff/htf_slice.toml --out build/signoff/htf_slice -j $(THREADS) $(SIGNOFF_OPTIONS)
 
 # PARTITION CHECKS
 # Each case of tests/cases damages a copy of the placed design, or brings its
@@ -175,7 +179,10 @@ include tests/handoff/handoff.mk
 # run takes $(THREADS) threads, the top's detailed routing $(ROUTE_THREADS).
 SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad partition-budgets partition-budgets-bad bus-plan bus-plan-bad \
   scan-shift scan-shift-bad lockstep lockstep-bad targets targets-bad fourstate fourstate-cases \
-  cell-breakdown cell-breakdown-bad handoff handoff-check handoff-check-bad
+  cell-breakdown cell-breakdown-bad handoff
+# The read-back hashes the views and never builds them, so it follows the
+# checks above, which run in parallel under the jobs of make signoff.
+SIGNOFF_READBACK_CHECKS := handoff-check handoff-check-bad
 
 .PHONY: signoff signoff-checks cell-breakdown cell-breakdown-bad
 signoff:
@@ -186,7 +193,10 @@ signoff:
 	exit $$status
 
 signoff-checks:
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS)
+	status=0; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_READBACK_CHECKS) || status=1; \
+	exit $$status
 
 # PLACED CELLS BY CLASS
 # The table in doc/ is generated from both levels' final databases. RUN_NAME

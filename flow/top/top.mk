@@ -124,7 +124,7 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/picture.py
 # The top's run is the longest step of make signoff, so it gets the cores
 # of the detailed router once that has finished.
 top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v
-	signoff run signoff/htf_top.toml --out build/signoff/htf_top -j $(ROUTE_THREADS) $(SIGNOFF_RECORD)
+	signoff run signoff/htf_top.toml --out build/signoff/htf_top -j $(ROUTE_THREADS) $(SIGNOFF_OPTIONS)
 
 # TOP CHECKS
 TOP_CHECK = CHECK=$(1) CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_MACROS=fakeram_256x64 \
