@@ -470,9 +470,9 @@ Placed size
 The statement of work plans about 210,000 cells as placed. That figure counts
 the synthesized logic and flops (about 217,000 in the scan netlists of the
 eight partitions and the top) but none of the cells that the flow adds. The
-planned size is therefore about 293,000 placed cells, taps, fill and decaps
-aside: about 33,400 in each partition and 25,700 in the top. The breakdown
-below is that of run r09. The generated
+planned size is therefore about 281,000 placed cells, taps, fill and decaps
+aside: about 31,900 in each partition and 25,700 in the top. The breakdown
+below is that of run r11. The generated
 tables "Placed cells by class" give every class for each level.
 
 .. list-table::
@@ -496,33 +496,34 @@ tables "Placed cells by class" give every class for each level.
      - 653
    * - clock-tree buffers
      - 790
-     - 867
-     - 7,187
+     - 869
+     - 7,189
    * - hold buffers on scan shift hops and scan inputs (shift mode)
-     - 5,308
-     - 1,443
-     - 43,907
+     - 3,850
+     - 1,400
+     - 32,200
    * - hold buffers on memory and other functional paths
-     - 1,139
-     - 1,262
-     - 10,374
+     - 1,074
+     - 1,305
+     - 9,897
    * - other repair cells (slew, capacitance, setup, ports, ECO)
-     - 1,394
-     - 2,519
-     - 13,671
+     - 1,396
+     - 2,521
+     - 13,689
    * - placed cells
-     - 33,411
-     - 25,680
-     - 292,968
+     - 31,890
+     - 25,684
+     - 280,804
 
-Hold buffers are the largest added class. In the partition most of them sit
-on scan hops between flops of the same clock-tree leaf, whose hold slack
-without a buffer (about 13 ps at FF) is under the partition's 25 ps repair
-margin. That margin covers the loss from the router's estimate to extracted
-parasitics and the loss of hold inside a partition in flat timing, so the
-buffers are kept. At the top, where the margin is 15 ps, the scan-hop buffers
-sit on hops between different leaves, and a chain order that follows the
-clock tree's leaves would remove most of them (about 1,500).
+Hold buffers are the largest added class. The partition orders its scan
+chains by clock-tree leaf after the tree is built, which took its scan-hop
+buffers from 5,284 (run r10) to 3,826. Most of the rest sit on hops between
+flops of the same leaf, whose hold slack without a buffer (about 13 ps at FF)
+is under the partition's 25 ps repair margin. That margin covers the loss from
+the router's estimate to extracted parasitics and the loss of hold inside a
+partition in flat timing, so the buffers are kept. The top's chains keep
+their stitched order, and the same step there removed about 1,000 hold
+buffers at the clock-tree stage (run x1).
 
 Stations
 --------

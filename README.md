@@ -9,77 +9,77 @@ across slices and sends up to eight track records per event, each with one
 stub per layer attached. The top (`htf_top`) is an L of 640 x 320 um with the
 output-link block in the notch.
 
-![Top level of run r09 after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r09_top_final.png)
+![Top level of run r11 after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r11_top_final.png)
 
 ## Targets and results
 
-Run r10 is `make signoff` on a clean checkout of commit 8630d71: both
-levels from the RTL (frozen at bec9714) to GDS, both whole sign-off runs and
-the project's own checks (record `runs/r10_signoff.rst`). It repeats run r09
-(`runs/r09_signoff.rst`) in one run, and every stage gave r09's figures.
+Run r11 is `make signoff` on a clean checkout of commit 648ea79, resumed in
+the same folder on commit d2e05a7 from the ECO stages after the top's
+sign-off had failed hold (record `runs/r11_signoff.rst`). Its figures are
+those of the resumed run, and they are recorded in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +20.8 ps (SS), hold +17.7 ps (FF), sign-off's timing in both modes at SS, TT and FF | r10 |
-| core clock, top | 943 ps | setup +31.6 ps (SS), hold +9.9 ps (func, FF) and +9.5 ps (shift, FF), sign-off's timing in both modes at SS, TT and FF | r10 |
-| port skew at SS | within 47 ps of the mean clock arrival | partition 35.4 ps, top 38.4 ps (sign-off) | r10 |
-| flat timing across both levels | no negative slack | func: setup +20.8 ps (SS), hold +9.9 ps (FF); shift: hold +9.9 ps (FF) | r10 |
-| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.5 ps (cand_data hold) | r10 |
-| event throughput (testbench workload) | at most 477 cycles per event | 477 | r10 |
-| latency, first stub to last record | at most 1431 cycles | 776 | r10 |
-| partition size | about 33,400 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 33,411 placed, 16 SRAMs | r10 |
-| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,680 placed, 6 SRAMs | r10 |
-| whole design | about 293,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 292,968 placed, 134 SRAMs | r10 |
-| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r10 |
-| partition utilization | 52% | 52.7% placed, 57.0% after the tree and repair | r10 |
-| channels between partitions | at most 12 um | 7.96 um | r10 |
-| SLVT share | at most 32% | 0% | r10 |
-| static IR drop, partition | its 1% share | 0.47% (estimate: memories typical-only) | r10 |
-| static IR drop, top | its 2% share | 1.75% on the worse rail (estimate: memories typical-only) | r10 |
-| power at the workload | | partition 76.1 mW, whole block 658 mW (estimates) | r10 |
-| DRC, LVS | no error beyond a stock block's | pass at both levels | r10 |
-| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r10 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r11 |
+| core clock, top | 943 ps | setup +29.1 ps (SS), hold +10.1 ps (FF) in both modes, sign-off's timing at SS, TT and FF | r11 |
+| port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 39.0 ps (sign-off) | r11 |
+| flat timing across both levels | no negative slack | **miss**: func setup -1.3 ps at SS (`stub_in_valid`); func hold +10.1 ps (FF); shift hold +10.1 ps (FF) | r11 |
+| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.0 ps (vote word hold) | r11 |
+| event throughput (testbench workload) | at most 477 cycles per event | 477 | r11 |
+| latency, first stub to last record | at most 1431 cycles | 776 | r11 |
+| partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,890 placed, 16 SRAMs | r11 |
+| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,684 placed, 6 SRAMs | r11 |
+| whole design | about 281,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 280,804 placed, 134 SRAMs | r11 |
+| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r11 |
+| partition utilization | 52% | 52.5% placed, 56.3% after the tree and repair | r11 |
+| channels between partitions | at most 12 um | 7.96 um | r11 |
+| SLVT share | at most 32% | 0% | r11 |
+| static IR drop, partition | its 1% share | 0.52% (estimate: memories typical-only) | r11 |
+| static IR drop, top | its 2% share | 1.94% on the worse rail (estimate: memories typical-only) | r11 |
+| power at the workload | | partition 76.0 mW, whole block 658 mW (estimates) | r11 |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | r11 |
+| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r11 |
 
 ## Status
 
-The design passed sign-off in run r10: `make signoff` on a clean checkout
-of commit 8630d71 gave SIGNOFF PASS at `htf_slice` (27 checks) and at
-`htf_top` (28 checks), and every project check passed in the same run
-(flat timing, budgets, bus plan, scan shift, lockstep, targets, four-state,
-cell breakdown, and each check's bad cases). Both levels' figures are
-recorded in `runs/signoff.csv`. `signoff/pending` is empty. The run was
-stopped once, when the kernel killed the top's detailed route for want of
-memory (a CI run had been started beside it), and `make signoff` was
-started again in the same folder with no file changed. The stages are
-stamped by content, so it went on from the top's global route.
+Release 1.0 is not made yet: no commit has passed `make signoff` from a
+clean checkout with every project check passing since r10 (commit 8630d71,
+which had neither the partition's scan order nor the hand-off steps).
 
-Later commits, which r10 did not run:
+In r11 both levels passed sign-off: SIGNOFF PASS at `htf_slice` (27
+checks) and `htf_top` (28 checks). Every project check passed in the same
+run except two:
 
-- The hand-off target (`make handoff`), its read-back check and the pin
-  table. Run on r10's databases they built all 26 files and passed, with
-  the Liberty view's limits written in the integration notes.
-- The partition orders its scan chains by clock leaf after the tree
-  (74198bf). Run x2 took that partition through its flow and sign-off (27
-  checks pass, 1,521 fewer placed cells), but no top has been built on it.
-- `make signoff` also builds the hand-off views and runs their check. The
-  four-state check now fails when Icarus rejects the RTL.
+- Flat timing misses setup by 1.3 ps at SS on `stub_in_valid` into
+  `u_stub_in.in_valid`, a path that the top's ECO stage gave five hold
+  buffers for a hold miss of -2.9 ps. The flat run measures the stub
+  input's budget from the mean clock arrival over every register, the
+  partitions' included, which lies later than the mean over the top's own
+  registers that the top's sign-off sees through the partition's timing
+  view. The stub input path thus has less setup room in the flat run than
+  anywhere the flow times it, and the ECO stage's hold repair, which
+  protects only the setup that it sees, spent that room.
+- The hand-off read-back ran beside the hand-off target under make
+  signoff's two jobs and failed on views not yet written. From a4f8a12 it
+  runs after the other checks; run by hand on r11's views it is listed in
+  the record.
 
-The next `make signoff` from a clean checkout runs all of these together.
+What r11 found and fixed:
 
-What changed from r08 to r09:
-
-- The partition's repair at global route aims 30% under the slew limit and
-  20% under the capacitance limit. It still left one memory write-address
-  pin at 320.25 ps, which the ECO stage repaired.
-- The top's clock tree lifts the clock of port registers that lag the mean
-  clock arrival by a tree level or more (the register-file counters, 52 ps
-  after the mean in r08). On the routed r09 top, a measurement that gives
-  sign-off's figure on r08 puts the latest port register at 38.7 ps.
-- Both levels end with an ECO stage on the routed, extracted database. It
-  repairs slew, capacitance, fanout, setup and hold at SS and FF where
-  anything is over, legalizes only the edit, routes every signal net again
-  along its guides and extracts again. In r09 it mended the partition's
-  slew pin and a top hold miss of -11.4 ps at SS on a stub input.
+- The ECO and final stages read the SDC before the extracted parasitics,
+  so the port budgets counted from a reference register picked over
+  estimated clock wires, 15 ps later than sign-off's for the stub inputs.
+  The ECO stage saw no miss and made no edit on 648ea79, and sign-off failed
+  hold at -3.2 ps (SS) and -0.07 ps (shift, FF). From d2e05a7 both levels
+  read the SDC after the parasitics, the ECO stage saw both misses and
+  repaired them (top hold +10.1 ps at FF in sign-off).
+- The partition's scan order by clock leaf (74198bf) held in the full run:
+  31,890 placed cells against r10's 33,411, scan shift through every chain
+  at three levels, and the rewired-input bad case now expects any failure
+  of chain 2 (the damaged flop's data net is a scan hop in the new order,
+  so the chain forks rather than breaks).
+- Sign-off refuses `--record` with `--release`. `SIGNOFF_RELEASE=1` gives
+  a release run against the committed record.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -92,25 +92,19 @@ Closed:
   the whole RTL at full size (16 columns, 134 memories); a reference model
   and a self-checking testbench of twelve runs written from the
   specification.
-- `make signoff` from a clean checkout (r10): both levels to GDS, the
-  partition's abstract and its timing views written one corner at a time,
-  SIGNOFF PASS at both levels, every project check passing.
-- Hand-off: every view of both levels with a manifest (`make handoff`), read
-  back by `make handoff-check`, built and passed on r10's databases; the
-  integration notes (`doc/integration.rst`) with the pin table generated
-  from the layout; the reset and test coverage table in the specification.
-- Top, r08: static IR drop within its share after the grid was rebuilt
-  (1.73%; r07: 5.2%), DRC clean (r07: 43,209 V6 spacing markers), no router
-  marker, no slew over the limit, hold met in shift
-  mode, LVS, equivalence with the RTL (each partition's first scan input,
-  rewired by the layout, held at 0 in the comparison as the scan enable
-  is), gatesim, bench, coverage, mutants.
+- SIGNOFF PASS at both levels in r10 (8630d71, from a clean checkout, with
+  every project check passing) and in r11 (resumed on d2e05a7, flat
+  timing short by 1.3 ps).
+- Hand-off: every view of both levels with a manifest (`make handoff`,
+  built in r11), read back by `make handoff-check` (passed on r10's views);
+  the integration notes (`doc/integration.rst`, figures of r09 and r10)
+  with the pin table generated from the layout; the reset and test
+  coverage table in the specification.
 - Scan shift through every chain of the partition (4 chains, 4,949 flops),
   the top (9 chains, 4,747 flops) and the assembled top (9 chains, 44,339
   flops) on the routed netlists; lockstep of the eight partitions in a
-  gate-level simulation of the assembled routed netlists (81,835 vote words
-  and 8,982 candidate rows, each in the same cycle at every copy, with the
-  track records equal to the RTL's). Each check fails on its bad netlists.
+  gate-level simulation of the assembled routed netlists. Each check fails
+  on its bad netlists.
 - Flat timing of both levels' routed netlists and parasitics, each copy by
   its path, in both modes at SS and FF; the partition budgets checked on it;
   the bus plan's hop table from the routed top; the targets that sign-off
@@ -122,19 +116,24 @@ Closed:
 
 Open:
 
-- Release 1.0: a clean `make signoff` of the final commit (with the
-  partition's scan order and the hand-off steps), `signoff run --release`
-  at both levels and the tag.
-- Placed size: 292,968 cells in r10 against the plan's 210,000, which
-  counted no cell that the flow adds. The specification's "Placed size"
-  gives the breakdown and the corrected plan. Hold buffers on scan hops are
-  the largest added class (43,907). From commit 74198bf the partition
-  orders its chains by clock leaf after the tree: run x2
-  (`runs/x2_scan_order_slice.rst`) took that through the partition's flow
-  and sign-off (31,890 placed cells against 33,411, 12,168 fewer over the
-  eight partitions, setup +29.8 ps, hold +14.2 ps at FF). The top's own
-  chains keep their stitched order (x1 measured 1,042 fewer hold buffers
-  there at the clock-tree stage).
+- Flat timing: the stub input's setup in the flat run (-1.3 ps in r11).
+  The top's budgets should count from one reference in every view, or the
+  ECO stage's hold repair should be held to the flat run's setup room on
+  the top's inputs. Not yet changed or run.
+- Release 1.0: a clean `make signoff` of one commit with every check
+  passing, then `make signoff SIGNOFF_RELEASE=1` (or `signoff run
+  --release` at both levels) against the committed record, and the tag.
+  The hand-off manifest of r11 names its commit as modified, because the
+  run's own generated tables and record differ from the commit.
+- In the flat run, a partition's `scan_in[0]` input buffer sees a slew of
+  421 ps against the 320 ps limit (r10: 456 ps on another copy). Each level
+  passes its own electrical check, with the partition's input transition
+  from its SDC, but the top's scan hop into that pin is slower. The flat
+  check reports electrical figures without judging them.
+- Placed size: 280,804 cells against the plan's 210,000, which counted no
+  cell that the flow adds (the specification's "Placed size" gives the
+  breakdown). The top's own scan chains keep their stitched order (x1
+  measured about 1,000 fewer hold buffers with the order by clock leaf).
 - The top's Liberty views are optimistic for hold by up to 72 ps at SS
   against flat timing, since `write_timing_model` drops the OCV derate, so
   the read-back check holds them only to 88, 68 and 57 ps at SS, TT and FF.
@@ -144,9 +143,12 @@ Open:
   in part and 4 not at all (the table in the specification gives each
   reason), among them each reset alone at its minimum length from a random
   start and a core reset in every `clk` cycle of an APB transfer.
-- The ECO stage routes the whole level again after any edit (21 minutes
-  for the partition, 64 for the top on 8 threads), since the router's
-  incremental mode stopped on pins that had lost their access points.
+- The ECO stage routes the whole level again after any edit (64 minutes
+  for the top on 8 threads in r11), since the router's incremental mode
+  stopped on pins that had lost their access points.
+- The locked limits are not beside the clean clones that run `make
+  signoff`, so sign-off's lock check was not applicable there; `signoff
+  lock` passes on the working checkout.
 
 ## Using it
 
@@ -158,7 +160,7 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks and the hand-off views below; about five hours on this machine with `THREADS=4 ROUTE_THREADS=8` (r09); `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv` |
+| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks and the hand-off views below; about five hours on this machine with `THREADS=4 ROUTE_THREADS=8` (r09); `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars against them |
 | `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
 | `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
 | `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
