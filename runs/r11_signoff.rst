@@ -245,8 +245,8 @@ Project checks
 --------------
 
 Every project check and bad case of the resumed run passed except flat
-timing, which failed on one path, and the hand-off read-back, which did not
-run to a verdict.
+timing, which failed on one path, and the hand-off read-back, which ran
+before its views existed and passed when run again after them.
 
 - Flat timing of both levels' routed netlists, every copy by its path:
 
@@ -285,9 +285,14 @@ run to a verdict.
      1481.7   data required time
        -1.3   slack (VIOLATED)
 
-  No fix has been made or run. Either the top's budgets must count from one
-  reference in every view, or the ECO stage's hold repair on the top's
-  inputs must keep the flat run's setup room.
+  The repair in the ECO stage timed its new nets by wire-load models (its
+  log warns ``EST-0027 no estimated parasitics. Using wire load models``), so
+  each new buffer counted for little more than its own delay, and it went
+  on to five where the routed ones give 50 to 72 ps each. No fix has been
+  made or run. The ECO stage's repair needs wire estimates for the nets that
+  it makes, and either the top's budgets must count from one reference in
+  every view or the repair on the top's inputs must keep the flat run's
+  setup room.
 
 - The flat run's electrical section, which the check prints and does not
   judge, shows ``u_slice3/hold7387/A`` at 421 ps of slew against the 320 ps
@@ -311,8 +316,16 @@ run to a verdict.
   rewritten the record and the generated tables in its clone). The
   read-back check started beside it under make signoff's two jobs, found
   the views missing and failed. Commit a4f8a12 runs it after the other
-  checks. It was then run by hand in the same folder on r11's views; its
-  result is below.
+  checks. Run by hand in the same folder afterwards (``make
+  handoff-check handoff-check-bad``), it passed on r11's views, and both bad
+  cases failed as they should:
+
+  ::
+
+      PASS: 299 signal pins and 2 supplies agree in the LEF, GDS and netlists
+      PASS: func mode, the view's port slacks lie within the tolerance of the flat run (SS 87 ps, TT 68 ps, FF 57 ps)
+      names check failed as expected: FAIL: 1 of the LEF signal pins missing in the netlist ports: track_out_data_5
+      timing check failed as expected: FAIL: 425 port slacks of the view disagree with the flat run (tolerance FF 57 ps)
 
 The run took about 4 hours 40 minutes of wall time over its four starts
 (17:50 to 22:30 UTC).

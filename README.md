@@ -61,8 +61,8 @@ run except two:
   protects only the setup that it sees, spent that room.
 - The hand-off read-back ran beside the hand-off target under make
   signoff's two jobs and failed on views not yet written. From a4f8a12 it
-  runs after the other checks; run by hand on r11's views it is listed in
-  the record.
+  runs after the other checks. Run by hand on r11's views afterwards, it
+  passed, and its bad cases failed as they should.
 
 What r11 found and fixed:
 
@@ -96,7 +96,7 @@ Closed:
   every project check passing) and in r11 (resumed on d2e05a7, flat
   timing short by 1.3 ps).
 - Hand-off: every view of both levels with a manifest (`make handoff`,
-  built in r11), read back by `make handoff-check` (passed on r10's views);
+  built in r11), read back by `make handoff-check` (passed on r10's and r11's views);
   the integration notes (`doc/integration.rst`, figures of r09 and r10)
   with the pin table generated from the layout; the reset and test
   coverage table in the specification.
@@ -117,9 +117,12 @@ Closed:
 Open:
 
 - Flat timing: the stub input's setup in the flat run (-1.3 ps in r11).
-  The top's budgets should count from one reference in every view, or the
-  ECO stage's hold repair should be held to the flat run's setup room on
-  the top's inputs. Not yet changed or run.
+  The ECO stage's repair timed its new nets by wire-load models (no wire),
+  so it put five hold buffers (about 300 ps at SS) on a miss of 2.9 ps. The
+  repair needs wire estimates for the nets that it makes, and the top's
+  budgets should count from one reference in every view, or the repair on
+  the top's inputs should be held to the flat run's setup room. Not yet
+  changed or run.
 - Release 1.0: a clean `make signoff` of one commit with every check
   passing, then `make signoff SIGNOFF_RELEASE=1` (or `signoff run
   --release` at both levels) against the committed record, and the tag.
