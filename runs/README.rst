@@ -186,6 +186,17 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 0 markers
      - 3,989
      - 25,684
+   * - x3
+     - htf_top
+     - ECO stage with estimated new nets, on r11's routed top
+     - ECO, extracted; flat timing and sign-off's timing checks pass
+     - +27.9
+     - 0
+     - +10.2
+     - 0
+     - 0 markers
+     - 3,989
+     - 25,676
    * - x2
      - htf_slice
      - 74198bf (partition scan order by clock leaf, on a clone of bb24a86)
@@ -211,7 +222,7 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
+``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``x3_eco_estimate.rst`` (x3), ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
 it; runs r04 to r11 and x2 are built from it.

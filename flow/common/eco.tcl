@@ -100,8 +100,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# repair_design warns that new nets have no parasitics (EST-0027); those are
-# estimated from the placement.
+# Repair must estimate the nets that it makes: with only extracted
+# parasitics loaded it times them by wire-load models (EST-0027), which
+# leave the wire out, so each new hold buffer counts for a few ps and it
+# stacks them (five on one stub input in run r11, where one served, and the
+# flat run then missed setup). The placement estimate is laid down first and
+# the extracted file read over it, so that only new nets are estimated.
+estimate_parasitics -placement
+read_routed_spef $build_dir/9_detail_route.spef
 global_route -start_incremental
 repair_design -slew_margin [dict get $eco_margins slew] -cap_margin [dict get $eco_margins capacitance]
 repair_timing -setup -setup_margin [dict get $eco_margins setup]

@@ -118,11 +118,15 @@ Open:
 
 - Flat timing: the stub input's setup in the flat run (-1.3 ps in r11).
   The ECO stage's repair timed its new nets by wire-load models (no wire),
-  so it put five hold buffers (about 300 ps at SS) on a miss of 2.9 ps. The
-  repair needs wire estimates for the nets that it makes, and the top's
-  budgets should count from one reference in every view, or the repair on
-  the top's inputs should be held to the flat run's setup room. Not yet
-  changed or run.
+  so it put five hold buffers (about 300 ps at SS) on a miss of 2.9 ps.
+  From the commit after 0075b52 it estimates new nets from the placement.
+  Run x3 (`runs/x3_eco_estimate.rst`) took that ECO stage over r11's
+  routed top: one buffer on that input, 8 hold buffers in all, flat timing
+  passes in both modes (setup +27.9 ps at SS, hold +10.4 ps at FF), and
+  sign-off's timing checks of the top pass. No whole `make signoff` has
+  run with it. The flat run still measures the top's input budgets from a
+  reference about 50 ps later than the top's own sign-off does, which
+  narrows those inputs' window.
 - Release 1.0: a clean `make signoff` of one commit with every check
   passing, then `make signoff SIGNOFF_RELEASE=1` (or `signoff run
   --release` at both levels) against the committed record, and the tag.
