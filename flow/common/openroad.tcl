@@ -69,3 +69,30 @@ proc read_flow_sdc {sdc scan_enable} {
   unset_case_analysis [get_ports $scan_enable]
   set_false_path -setup -from [get_ports $scan_enable]
 }
+
+# INPUT SLEW LIMIT OF A VIEW
+# write_timing_model gives the view's inputs no max_transition, so a level
+# that places the view would drive them with any slew: repair leaves the net
+# alone and sign-off's electrical check passes over it. Each input gets the
+# cells' own limit (the kit's default_max_transition, 320 ps at every corner).
+set view_input_max_transition 320
+
+proc limit_view_inputs {lib_path} {
+  global view_input_max_transition
+  set channel [open $lib_path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$lib_path: the view's time unit is not 1ps"
+  }
+  foreach port [all_inputs] {
+    set name [string map {[ \\[ ] \\]} [get_full_name $port]]
+    set pattern [format {^( *pin\("%s"\) \{\n( *)direction : input;)$} $name]
+    if {[regsub -line $pattern $text "\\1\n\\2max_transition : $view_input_max_transition;" text] != 1} {
+      error "$lib_path: no input pin [get_full_name $port] in the view"
+    }
+  }
+  set channel [open $lib_path w]
+  puts -nonewline $channel $text
+  close $channel
+}

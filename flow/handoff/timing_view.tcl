@@ -58,6 +58,7 @@ if {$driven != $inputs} {
 
 set lib_path $handoff_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_path.new
+limit_view_inputs $lib_path.new
 
 # PORT REGISTERS
 # Registers that a data port reaches or that reach a data port, with the

@@ -18,6 +18,7 @@ read_sdc constraints/htf_slice_func.sdc
 unset_case_analysis [get_ports $scan_enable_port]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+limit_view_inputs $build_dir/${design}_$corner.lib
 
 set channel [open $report_dir/view_$corner.txt w]
 puts $channel [format "%s: mean clock arrival at the registers %.1f ps" $corner [mean_clock_arrival $clock_port]]
