@@ -58,6 +58,59 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# SLEW ON DETOURED ROUTES
+# repair_design buffers a net by its Steiner estimate, so a routed net whose
+# slew comes from a detour (run r12: wire8436/A at 320.1 ps behind 55 fF of
+# wire over 136 um) is found and left as it is. Each load still over the
+# limit gets a buffer halfway between its driver and itself.
+set eco_split_cell BUFx12f_ASAP7_75t_R
+
+proc slew_violators {} {
+  set path $::report_dir/eco_slew_left.txt
+  report_check_types -max_slew -violators > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  file delete $path
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "slew report line not parsed: $line"
+    }
+  }
+  return $pins
+}
+
+proc split_detoured_nets {} {
+  global block eco_split_cell
+  set index 0
+  foreach name [slew_violators] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "slew on $name: its net has [llength $drivers] drivers"
+    }
+    set points {}
+    foreach end [list [lindex $drivers 0] $pin] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+      set box [$inst getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lassign $points x0 y0 x1 y1
+    set microns [$block getDbUnitsPerMicron]
+    set location [list [expr {($x0 + $x1) / 2.0 / $microns}] [expr {($y0 + $y1) / 2.0 / $microns}]]
+    incr index
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$eco_split_cell] 0] -net $net -load_pins $pin \
+      -location $location -buffer_name eco_split$index -net_name eco_split_net$index
+    puts "split [get_full_name $net] at $location for $name"
+  }
+}
+
 proc write_eco_checks {suffix} {
   global report_dir
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_$suffix.txt
@@ -110,6 +163,7 @@ estimate_parasitics -placement
 read_routed_spef $build_dir/9_detail_route.spef
 global_route -start_incremental
 repair_design -slew_margin [dict get $eco_margins slew] -cap_margin [dict get $eco_margins capacitance]
+split_detoured_nets
 repair_timing -setup -setup_margin [dict get $eco_margins setup]
 repair_timing -hold -hold_margin [dict get $eco_margins hold]
 
