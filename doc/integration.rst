@@ -356,6 +356,13 @@ propagated clocks. The clock latency that the view states (325 to 334 ps
 at SS) leaves out the partitions' own tree, and the table of clock latency
 above gives the real arrival.
 
+Every input pin of the top's Liberty view, and of the partition's view
+that the top is built with, carries ``max_transition`` of 320 ps, the
+cells' own limit. ``write_timing_model`` writes no limit, and before the
+limit was added the top's repair left four scan links into the partitions
+unbuffered (up to 421 ps at a partition's ``scan_in[0]`` at SS in r11).
+The chip's repair should honour the limit at the block's inputs.
+
 The SDC files of the hand-off are the block's own constraints by mode,
 written as plain SDC. Their port budgets count from a register inside the
 block (``-reference_pin``), so the chip-level budgets are the ones stated
