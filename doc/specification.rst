@@ -555,7 +555,12 @@ judged this from the testbench code and from RTL runs of the bench with extra
 monitors, kept outside the repository, that printed the APB handshake, the
 resets and the framing state. Every run named here passed in run r09: the
 bench and ``gatesim`` at both levels, ``make fourstate``, ``make scan-shift``
-and ``make lockstep``. A partial row or a miss says what is left out.
+and ``make lockstep``. The resets from an unset start, the reset sweeps in
+``clk`` and ``pclk`` steps and the exact opening edge came into the bench
+after run r10. With them every bench run passed on the RTL and in
+``gatesim`` on run r10's synthesized and final netlists of both levels, and
+the rows on them rest on counts that the bench checks itself. A partial row
+or a miss says what is left out.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
@@ -585,42 +590,52 @@ Resets in traffic
    * - An APB reset alone resets the slave only, and the register file keeps
        its contents (interface description, Resets).
      - ``test=apb_reset``
-     - ``presetn`` is held for 4 ``pclk`` cycles in each cycle of a
-       ``SCAN_CONFIG`` write while four full events run. Every record must
-       match the model under the settings in force, and ``SCAN_CONFIG`` must
-       read the old or the cut value, whole and stable.
+     - ``presetn`` is held for 4 ``pclk`` cycles, placed so that the slave is
+       reset at each edge of a ``SCAN_CONFIG`` write from the one that would
+       raise the request to four after the write completes, while four full
+       events run. Every record must match the model under the settings in
+       force, and ``SCAN_CONFIG`` must read the old or the cut value, whole
+       and stable.
      - Covered.
    * - An APB access in the first cycle after ``presetn`` ends.
-     - ``test=apb_reset``
-     - A transfer is set up in the ``pclk`` cycle in which ``presetn`` rises. A
-       write must be served and hold, and a read must return the old or the
-       cut value.
+     - ``test=apb_reset``, ``test=core_reset``
+     - After each placement of the row above a transfer is set up in the
+       ``pclk`` cycle in which ``presetn`` rises, a read once and a write
+       once. The write must be served and hold, and the read must return the
+       old or the cut value. In ``test=core_reset`` a read of ``ID`` follows
+       ``presetn`` alone from an unset start and must be served.
      - Covered.
    * - An APB access in the first cycle after ``rst_n`` ends. It may be
        refused, with no effect, within eight ``pclk`` cycles of ``rst_n``
        rising, and is served later (interface description, Resets).
      - ``test=core_reset``
-     - After each of seven core resets a read or a write starts in the first
-       ``pclk`` cycle. A refused access must have no effect, a served read
-       must return 0x306 and a served write must hold. A read started more
-       than eight cycles later must be served.
-     - Partial. All seven first accesses are refused and no access starts in
-       the cycles between, so the cycle in which the slave serves again is
-       never crossed.
+     - After each core reset of the ``clk`` cycle sweep below, the first
+       access starts in ``pclk`` cycle 0 to 9 after ``rst_n`` rises, in turn
+       in every fourth reset (a read, or a write in every other round of
+       ten), and in cycle 2 in the others. A refused access must have no
+       effect and a refused read must return zero. A served read must return
+       0x306, a served write must hold, and an access from cycle 8 on must be
+       served. The run fails unless every cycle from 0 to 9 was used and
+       both outcomes were seen.
+     - Covered. In the RTL run the access was refused in cycles 0 and 1 and
+       served from cycle 2 on.
    * - After a core reset the stub input takes no word before edge 194
        (edge 192 in test mode), counting the first ``clk`` edge that samples
        ``rst_n`` high as edge 1, then discards and counts every word up to
        the first end-of-event word (Events and framing). ``STATUS[0]`` shows the open input.
-     - ``test=core_reset``, ``test=registers``, ``test=both_resets``
-     - Words driven through the reset and up to 180 cycles after it must not
-       be taken. Words from 216 cycles on are discarded up to the first
-       end-of-event word and counted in ``DISCARDED_WORDS``. ``STATUS[0]``
-       reads 0 before that word and 1 after it.
-     - Partial. The bench drives no word from 180 to 216 cycles after the
-       release, so no run checks the first word taken. RTL simulation with an
-       extra monitor gave edges 194 and 192, the figures of the rule. The
-       first stub after the discarded word then comes at a random cycle of
-       its window, not in the first cycle allowed.
+     - every bench run, ``test=core_reset``, ``test=registers``,
+       ``test=dense +seed=2 +test_mode=1``
+     - The bench's model takes words from edge 194 (192 in test mode) on. When
+       the source restarts after a reset before that edge, it sends a word in
+       every cycle up to the edge before, the last of them an end-of-event
+       word, and then the end-of-event word to be discarded at the edge
+       itself. An early or a late opening fails the records and counters. In
+       ``test=core_reset`` the words run from the start of ``rst_n`` alone,
+       the first stub comes at edge 195 and that event's end-of-event word at
+       edge 671. ``DISCARDED_WORDS`` must read 1, and ``STATUS[0]`` must read
+       0 before the opening and 1 after it. The run fails unless the stimulus
+       hit those edges.
+     - Covered.
 
 Minimum reset length and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,17 +650,25 @@ Minimum reset length and the crossing
      - status
    * - ``rst_n`` alone at its minimum (48 ``clk`` cycles, at least four
        ``pclk`` periods) from a random start (interface description, Resets).
-     - none
-     -
-     - Miss. Every run that starts from an unset state asserts both resets
-       together (``test=both_resets``) or holds ``rst_n`` for 64 cycles with
-       ``presetn``. The later 48-cycle resets start from states that the
-       traffic left.
+     - ``test=core_reset`` in ``gatesim``
+     - Random stub and APB inputs come first, then ``presetn`` alone (next
+       row), then ``rst_n`` alone for exactly 48 cycles with ``presetn`` high
+       and a word on the stub input in every cycle. A read in the first
+       ``pclk`` cycle after must be refused with zero data or return 0x306.
+       ``STATUS`` must read 0 before the opening and 1 after it,
+       ``SCAN_CONFIG`` 0x306 and every counter its reset value
+       (``DISCARDED_WORDS`` 1), and two events must match the model.
+     - Covered.
    * - ``presetn`` alone at its minimum (4 ``pclk`` cycles) from a random
        start.
-     - none
-     -
-     - Miss, for the same reason.
+     - ``test=core_reset`` in ``gatesim``
+     - After the random inputs ``presetn`` is held for exactly 4 ``pclk``
+       cycles, before the core has been reset. ``pready`` must be low after
+       the third edge, and a read of ``ID`` set up in the first cycle after
+       must be served and return 0x48544601.
+     - Covered. The register file has no known contents before its first
+       reset, so only ``ID`` is read. That it keeps its contents through an
+       APB reset is shown by ``test=apb_reset``.
    * - Both resets at their minimums, together, from a random start.
      - ``test=both_resets`` in ``gatesim``, ``make fourstate``
      - Random stub and APB inputs come before any reset. After both resets a
@@ -657,30 +680,44 @@ Minimum reset length and the crossing
    * - ``rst_n`` at its minimum in each cycle of an APB transfer (interface
        description, Resets, and Design review, DR-5).
      - ``test=core_reset``
-     - ``rst_n`` is held for 48 cycles, started in each ``pclk`` cycle from
-       the setup phase to one cycle after ``pready`` (seven placements). The
-       cut write must never hold after the reset.
-     - Partial. The start moves in whole ``pclk`` cycles, about 10.6 ``clk``
-       cycles apart. The reset reached the register file before the request,
-       with the acknowledge raised and in the return to zero, but never in the
-       ``clk`` cycles in which the request crosses the synchronizer, is first
-       seen and is written.
+     - ``rst_n`` is held for 48 cycles, started in each ``clk`` cycle from 12
+       before the setup phase of a ``SCAN_CONFIG`` write until a start at
+       least three ``pclk`` cycles after the write completed (103 placements
+       in the RTL run). The cut write must never hold after the reset. The
+       bench sorts the placements by what the ports show and fails unless
+       some resets started before the setup phase, some writes were refused
+       after wait states, some were served before the reset started, and
+       some resets started after the write completed and after its return
+       to zero.
+     - Covered. The bench cannot see the cycles in which the request crosses
+       the synchronizer, is first seen and is written, but one placement in
+       every ``clk`` cycle of the transfer crosses each of them.
    * - ``presetn`` at its minimum in each cycle of an APB transfer.
      - ``test=apb_reset``
-     - ``presetn`` is held for 4 ``pclk`` cycles, started in each cycle from
-       the setup phase to one cycle after ``pready`` (seven placements), with
-       the checks of the APB reset row above.
-     - Partial. ``presetn`` reaches the slave two ``pclk`` edges after it
-       falls, so the slave is reset from the third cycle of the transfer on.
-       The setup phase and the first access cycle are never hit, and every
-       cut write had already been written, so the outcome in which it has no
-       effect never occurs.
+     - ``presetn`` reaches the slave at the third ``pclk`` edge after it
+       falls, so it starts up to two cycles before the write. The slave is
+       then reset at each edge from the one that would raise the request to
+       four after the write completes, twice at each, with the checks of the
+       APB reset rows above. The bench's master drops its transfer at the
+       edge at which the slave is reset, as a master behind its own two-flop
+       synchronizer would. The run fails unless some cut writes had no
+       effect, some took effect, some were cut in the access phase and some
+       resets fell in the return to zero.
+     - Covered. In the RTL run only the reset at the request edge left the
+       write without effect.
    * - Both resets at their minimums in each cycle of an APB transfer.
      - ``test=both_resets``
-     - Both resets start two ``pclk`` cycles into a ``SCAN_CONFIG`` write
-       during traffic. The cut write must not hold, and a write set up in the
-       first cycle after them must hold if it is served.
-     - Miss. The run has one placement only.
+     - Both resets start together (``rst_n`` at the first ``clk`` falling
+       edge after ``presetn`` falls), so that the slave is reset at each edge
+       of a ``SCAN_CONFIG`` write from the one that would raise the request
+       to four after the write completes, and once more two ``pclk`` cycles
+       into a write during traffic. The cut write must not hold, and a write
+       set up in the first cycle after them must hold if it is served. The
+       run fails unless some writes were cut, some completed and some resets
+       fell in the return to zero.
+     - Covered. The slave leaves reset before it sees the core ready, so the
+       RTL refused the first write after every placement of the sweep. Only
+       the placement during traffic served it.
 
 Workload
 ~~~~~~~~
@@ -892,10 +929,11 @@ Other reset and test rules
    * - ``test_mode`` passes ``rst_n`` and ``presetn`` around their
        synchronizers.
      - ``test=dense +seed=2 +test_mode=1``
-     - The run resets through the bypass, but every check it makes holds with
-       or without it.
-     - Partial. No figure of this specification depends on the bypass, so
-       no run can tell it is there.
+     - The run resets through the bypass, and the stub input must take its
+       first word after a core reset at edge 192, two edges earlier than
+       through the synchronizer.
+     - Partial. The ``rst_n`` bypass shows in the opening edge. No figure
+       depends on the ``presetn`` bypass, so no run can tell it is there.
    * - ``test_mode`` forces the partition's clock gates open (interface
        description, Partition ports). The partition drives the gates' ``SE``
        from ``scan_en`` or ``test_mode``.

@@ -13,11 +13,11 @@ package htf_model;
   localparam int RECORD_LATENCY = 320;       // end-of-event word in to last record out
   localparam int SCAN_CONFIG_RESET = 'h306;
 
-  // The reset synchronizer and the input register add a few cycles to the
-  // opening of the stub input, so the bench keeps the source idle from
-  // OPEN_EARLY to OPEN_LATE cycles after the release of rst_n.
-  localparam int OPEN_EARLY = OPEN_DELAY - 12;
-  localparam int OPEN_LATE = OPEN_DELAY + 24;
+  // First clk edge whose word the stub input takes after a core reset,
+  // counting the first edge that samples rst_n high as edge 1. Test mode
+  // passes rst_n around its synchronizer, which saves two edges.
+  localparam int OPEN_EDGE = OPEN_DELAY + 2;
+  localparam int OPEN_EDGE_TEST_MODE = OPEN_DELAY;
 
   // WORDS
   typedef struct packed {
@@ -403,12 +403,14 @@ package htf_model;
   endfunction
 
   // FRAMING CONTRACT OF THE STUB INPUT
-  typedef enum int {NOT_TAKEN, TAKEN, CLOSED, OPENING} take_t;
+  typedef enum int {NOT_TAKEN, TAKEN, CLOSED} take_t;
 
   class framing_model;
     bit in_reset;
     bit discarding;
     int release_cycle;
+    int open_cycle;                          // first cycle whose word is taken
+    int discard_cycle;                       // end-of-event word that opened the input
     int last_passed;                         // end-of-event word last passed on, or the discarded one
     int events;
     int dropped;
@@ -424,6 +426,8 @@ package htf_model;
       in_reset = 1;
       discarding = 1;
       release_cycle = 0;
+      open_cycle = 0;
+      discard_cycle = 0;
       last_passed = 0;
       events = 0;
       dropped = 0;
@@ -433,25 +437,23 @@ package htf_model;
       current.first_cycle = -1;
     endfunction
 
-    function void core_release(int cycle);
+    // cycle is the first edge that samples rst_n high
+    function void core_release(int cycle, bit test_mode);
       in_reset = 0;
       release_cycle = cycle;
-    endfunction
-
-    function bit input_open(int cycle);
-      return !in_reset && cycle >= release_cycle + OPEN_LATE;
+      open_cycle = cycle + (test_mode ? OPEN_EDGE_TEST_MODE : OPEN_EDGE) - 1;
     endfunction
 
     // Stub input word in one cycle; a closed event is returned in closed
     function take_t take(int cycle, logic [63:0] word, output event_data closed);
       closed = null;
-      if (in_reset || cycle < release_cycle + OPEN_EARLY) return NOT_TAKEN;
-      if (cycle < release_cycle + OPEN_LATE) return OPENING;
+      if (in_reset || cycle < open_cycle) return NOT_TAKEN;
 
       if (discarding) begin
         discarded++;
         if (word[63]) begin
           discarding = 0;
+          discard_cycle = cycle;
           last_passed = cycle;
         end
         return TAKEN;
@@ -755,12 +757,16 @@ package htf_model;
 
     // framing: discard up to the first end-of-event word, merge, drop
     framing = new();
-    framing.core_release(100);
+    framing.core_release(100, 0);
     taken = framing.take(150, stub_word(0, 0, 0, 0, 0, 0), closed);
     faults += expect_value("closed input", taken, NOT_TAKEN);
-    taken = framing.take(100 + OPEN_LATE + 5, stub_word(0, 0, 0, 0, 0, 0), closed);
+    taken = framing.take(100 + OPEN_EDGE - 2, end_word(0, 0), closed);
+    faults += expect_value("edge before the opening", taken, NOT_TAKEN);
+    taken = framing.take(100 + OPEN_EDGE - 1, stub_word(0, 0, 0, 0, 0, 0), closed);
+    faults += expect_value("opening edge", taken, TAKEN);
     taken = framing.take(330, end_word(1, 0), closed);
     faults += expect_value("discarded", framing.discarded, 2);
+    faults += expect_value("discarded end word", framing.discard_cycle, 330);
     for (int index = 0; index < 386; index++) taken = framing.take(331 + index, stub_word(1, 2, 3, 4, 0, 0), closed);
     taken = framing.take(330 + 476, end_word(2, 0), closed);
     faults += expect_value("merged end word", taken, TAKEN);
@@ -776,6 +782,15 @@ package htf_model;
     faults += expect_value("dropped", framing.dropped, 2);
     faults += expect_value("merged", framing.merged, 1);
     faults += expect_value("events", framing.events, 1);
+
+    // test mode opens the input two edges earlier
+    framing.core_reset();
+    framing.core_release(1000, 1);
+    taken = framing.take(1000 + OPEN_EDGE_TEST_MODE - 2, stub_word(0, 0, 0, 0, 0, 0), closed);
+    faults += expect_value("test mode, edge before the opening", taken, NOT_TAKEN);
+    taken = framing.take(1000 + OPEN_EDGE_TEST_MODE - 1, end_word(4, 0), closed);
+    faults += expect_value("test mode, opening edge", taken, TAKEN);
+    faults += expect_value("test mode, discarded", framing.discarded, 1);
 
     return faults;
   endfunction

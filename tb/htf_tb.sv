@@ -25,12 +25,15 @@ module htf_tb;
   localparam int APB_GRACE = 4;              // pclk cycles for the same in the APB domain
   localparam int APB_TIMEOUT = 200;          // pclk cycles
   localparam int SETTLE_PCLK = 8;            // pclk cycles after a core reset before a transfer must be served
+  localparam int APB_MASTER_LAG = 3;         // pclk edges from presetn falling until the master drops a transfer
+  localparam real PCLK_PERIOD = 10.0;        // ns
   localparam int DRAIN_LIMIT = 2500;         // clk cycles for the last records of a test
   localparam int PRINT_LIMIT = 12;
 
   // Placement of stubs in a window
   localparam int PLACE_RANDOM = 0;
   localparam int PLACE_END = 1;
+  localparam int PLACE_START = 2;
 
   // SCAN_CONFIG write outcomes
   localparam int WRITE_PENDING = 0;
@@ -106,10 +109,15 @@ module htf_tb;
   bit    core_seen_reset = 1'b0;
   int    reset_assert_cycle = 0;
   int    reset_release_cycle = 0;
+  realtime reset_rise_time = 0;
+  int    closed_gaps = 0;                    // cycles without a word from the reset to the opening edge
+  int    opening_first_stub = -1;            // first event closed after the reset
+  int    opening_first_end = -1;
   bit    judge_track = 1'b0;
   bit    judge_apb = 1'b0;
   int    apb_reset_cycles = 0;
   bit    apb_abort = 1'b0;
+  realtime apb_done_time = 0;                // pclk edge that completed the last transfer
 
   logic [64:0] schedule [$];                 // bit 64 is valid
   int    next_tag = 0;
@@ -230,6 +238,9 @@ module htf_tb;
       core_seen_reset = 1'b1;
       reset_assert_cycle = cycle;
       framing.core_reset();
+      closed_gaps = 0;
+      opening_first_stub = -1;
+      opening_first_end = -1;
       expected.delete();
       config_writes.delete();
       config_epoch++;
@@ -240,16 +251,21 @@ module htf_tb;
     end else if (rst_n && core_in_reset && core_seen_reset) begin
       core_in_reset = 1'b0;
       reset_release_cycle = cycle;
-      framing.core_release(cycle);
+      framing.core_release(cycle, test_mode);
     end
+
+    if ((core_in_reset || cycle <= framing.open_cycle) && !stub_in_valid) closed_gaps++;
 
     if (core_seen_reset && cycle == reset_assert_cycle + RESET_GRACE) judge_track = 1'b1;
 
     if (stub_in_valid) begin
       taken = framing.take(cycle, stub_in_data, closed);
-      if (taken == OPENING) fail("bench fault: a word was driven while the stub input opens");
       if (taken == CLOSED) begin
         expected_event entry;
+        if (opening_first_end < 0) begin
+          opening_first_stub = closed.first_cycle;
+          opening_first_end = closed.end_cycle;
+        end
         entry = new();
         entry.data = closed;
         entry.computed = 0;
@@ -373,14 +389,9 @@ module htf_tb;
   endfunction
 
   // STUB SOURCE
-  function automatic bit opening_window(int at_cycle);
-    if (core_in_reset || !core_seen_reset) return 0;
-    return at_cycle >= reset_release_cycle + OPEN_EARLY && at_cycle < reset_release_cycle + OPEN_LATE;
-  endfunction
-
   always @(negedge clk) begin
     logic [64:0] entry;
-    if (schedule.size() == 0 || opening_window(cycle + 1)) begin
+    if (schedule.size() == 0) begin
       stub_in_valid = 1'b0;
       stub_in_data = {$urandom, $urandom};
     end else begin
@@ -426,6 +437,7 @@ module htf_tb;
     if (remaining > slots) fail("bench fault: more stubs than cycles in a window");
     for (int slot = 0; slot < slots; slot++) begin
       if (placement == PLACE_END) used = slots - slot <= remaining;
+      else if (placement == PLACE_START) used = 1;
       else used = $urandom_range(slots - slot - 1, 0) < remaining;
       if (used && remaining > 0) begin
         push_word(stubs[next_stub]);
@@ -549,17 +561,32 @@ module htf_tb;
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
+    reset_rise_time = $realtime;
+  endtask
+
+  // The master is reset through two flops like the slave, so it drops a
+  // transfer only after the slave's reset has taken hold. A transfer can
+  // then reach the slave in every cycle up to that edge.
+  task automatic apb_reset_now(int cycles);
+    presetn = 1'b0;
+    fork
+      begin
+        repeat (APB_MASTER_LAG) @(negedge pclk);
+        apb_abort = 1'b1;
+        psel = 1'b0;
+        penable = 1'b0;
+      end
+      begin
+        repeat (cycles) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    apb_abort = 1'b0;
   endtask
 
   task automatic apb_reset(int cycles);
     @(negedge pclk);
-    presetn = 1'b0;
-    apb_abort = 1'b1;
-    psel = 1'b0;
-    penable = 1'b0;
-    repeat (cycles) @(negedge pclk);
-    presetn = 1'b1;
-    apb_abort = 1'b0;
+    apb_reset_now(cycles);
   endtask
 
   task automatic power_up(int core_cycles, int apb_cycles);
@@ -569,9 +596,33 @@ module htf_tb;
     join
   endtask
 
-  // Source idle until the input has opened, then the end-of-event word that it discards
+  // A word the closed input must ignore
+  function automatic logic [63:0] closed_word();
+    if ($urandom_range(7, 0) == 0) return random_end_word(take_tag());
+    return noise_stub();
+  endfunction
+
+  // After a core reset: a word in every cycle up to the opening edge, the
+  // last of them an end-of-event word, and the end-of-event word that the
+  // input discards at that edge. Once the edge has passed, the source waits
+  // for the queued words and sends the end-of-event word if still needed.
   task automatic open_input();
-    while (schedule.size() != 0 || core_in_reset || cycle < reset_release_cycle + OPEN_LATE) @(posedge clk);
+    int first_free;
+    do begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end while (core_in_reset || !core_seen_reset);
+    first_free = cycle + 1 + schedule.size();
+    if (framing.discarding && first_free < framing.open_cycle) begin
+      while (first_free < framing.open_cycle - 1) begin
+        push_word(closed_word());
+        first_free++;
+      end
+      if (first_free < framing.open_cycle) push_word(random_end_word(take_tag()));
+      push_word(random_end_word(take_tag()));
+      return;
+    end
+    while (schedule.size() != 0) @(posedge clk);
     if (framing.discarding) push_word(random_end_word(take_tag()));
   endtask
 
@@ -622,10 +673,11 @@ module htf_tb;
     forever begin
       @(posedge pclk);
       cycles++;
-      if (!presetn) break;
+      if (apb_abort) break;
       if (pready) begin
         read_data = prdata;
         status = pslverr ? APB_ERROR : APB_OK;
+        apb_done_time = $realtime;
         break;
       end
       waits++;
@@ -906,24 +958,233 @@ module htf_tb;
     $display("breach: 385 stubs, windows of 1, 10 and 476 cycles, legal events around them");
   endtask
 
-  // Core reset in mid-event and in each cycle of an APB transfer
-  task automatic test_core_reset();
+  // Random stub and APB inputs with neither domain reset
+  task automatic random_inputs();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (40) schedule.push_back({1'($urandom), $urandom, $urandom});
+    repeat (20) begin
+      @(negedge pclk);
+      psel = 1'($urandom);
+      penable = 1'($urandom);
+      pwrite = 1'($urandom);
+      paddr = 12'($urandom);
+      pwdata = $urandom;
+    end
+    schedule.delete();
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // Each reset alone at its minimum from a state the bench has not set.
+  // presetn comes first, so that the slave that rst_n finds has been reset
+  // and holds no request of its own. The core has not been reset then, so
+  // only ID, a constant, is read after presetn.
+  task automatic unset_start_resets();
     logic [63:0] stubs [$];
-    int length;
-    int target;
     int data;
-    int first_value;
+    apb_status_t status;
+    random_inputs();
+
+    // presetn alone
+    @(negedge pclk);
+    apb_reset_now(APB_RESET_MINIMUM);
+    apb_read(ADDRESS_ID, data, status);
+    registers_checked++;
+    if (status != APB_OK || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after presetn alone: %s, data %08x", outcome(status), data));
+
+    // rst_n alone, a word on the stub input in every cycle from its start to the opening
+    repeat (CORE_RESET_MINIMUM + 24) push_word(closed_word());
+    core_reset(CORE_RESET_MINIMUM);
+    fork
+      begin
+        open_input();
+        build_event(STUB_LIMIT, 6, stubs);
+        void'(push_event(stubs, WINDOW, PLACE_START, take_tag()));
+        build_event(STUB_LIMIT, 6, stubs);
+        void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+      end
+      begin
+        @(negedge pclk);
+        apb_read(ADDRESS_SCAN_CONFIG, data, status);
+        registers_checked++;
+        if (status == APB_ERROR && data != 0 || status == APB_OK && data != SCAN_CONFIG_RESET)
+          fail($sformatf("read in the first cycle after rst_n alone: %s, data %08x", outcome(status), data));
+        $display("read in the first cycle after rst_n alone: %s", outcome(status));
+        while ($realtime < reset_rise_time + SETTLE_PCLK * PCLK_PERIOD) @(negedge pclk);
+        expect_register(ADDRESS_STATUS, 0, "STATUS before the opening");
+        if (!framing.discarding) fail("bench fault: the input opened before STATUS was read");
+        expect_register(ADDRESS_SCAN_CONFIG, SCAN_CONFIG_RESET, "SCAN_CONFIG");
+      end
+    join
+
+    // the input has opened
+    while (framing.discarding) @(posedge clk);
+    repeat (40) @(posedge clk);
+    @(negedge pclk);
+    expect_register(ADDRESS_STATUS, 1, "STATUS after the opening");
+    check_counters();
+    drain();
+    check_counters();
+    if (closed_gaps != 0 || framing.discard_cycle != framing.open_cycle || framing.discarded != 1 ||
+        opening_first_stub != framing.open_cycle + 1 || opening_first_end != framing.open_cycle + WINDOW)
+      fail($sformatf("opening stimulus: %0d idle cycles, end-of-event word at edge %0d, %0d discarded, first event from edge %0d to %0d; meant 0, %0d, 1, %0d to %0d",
+                     closed_gaps, framing.discard_cycle - reset_release_cycle + 1, framing.discarded,
+                     opening_first_stub - reset_release_cycle + 1, opening_first_end - reset_release_cycle + 1,
+                     framing.open_cycle - reset_release_cycle + 1, framing.open_cycle - reset_release_cycle + 2,
+                     framing.open_cycle - reset_release_cycle + 1 + WINDOW));
+    $display("each reset alone from an unset start; input opened at edge %0d, first event from edge %0d to %0d",
+             framing.discard_cycle - reset_release_cycle + 1, opening_first_stub - reset_release_cycle + 1,
+             opening_first_end - reset_release_cycle + 1);
+  endtask
+
+  // Outcome classes of a transfer cut by a reset, as the ports show them
+  localparam int CUT_BEFORE_SETUP = 0;       // reset started before the setup phase
+  localparam int CUT_REFUSED_AT_SETUP = 1;   // refused in the first access cycle
+  localparam int CUT_REFUSED_WAITING = 2;    // refused after wait states
+  localparam int CUT_SERVED = 3;             // completed without error, reset started before that
+  localparam int CUT_AFTER_COMPLETION = 4;   // reset started after the transfer completed
+  localparam int CUT_AFTER_RETURN = 5;       // and after the return to zero
+  localparam int CUT_CLASSES = 6;
+
+  // rst_n at its minimum started in each clk cycle from before the setup
+  // phase of a SCAN_CONFIG write until after its return to zero. In every
+  // fourth placement the first access after it starts in pclk cycle 0 to 9
+  // after the release, in turn, and is a write in every other round of ten.
+  // The others read in cycle 2, which is usually served and then shows at
+  // once that the cut write has no effect.
+  task automatic core_reset_sweep();
+    localparam int FIRST_OFFSET = -12;       // clk cycles from the setup phase
+    localparam int LAST_OFFSET = 160;
+    localparam realtime RETURN_TIME = 3 * PCLK_PERIOD;
+    int offset;
+    int placement;
+    int delay;
     int cut_value;
+    int first_value;
+    int data;
+    int expected_value;
+    int cut_cycles;
+    bit write_first;
+    bit after_return;
+    int period_ps;
+    int fall_index;
+    realtime setup_time;
+    realtime fall_time;
+    realtime done_time;
+    realtime start_time;
     apb_status_t cut_status;
     apb_status_t first_status;
     apb_status_t status;
-    power_up(64, 8);
-    open_input();
-    repeat (2) begin
-      build_event(STUB_LIMIT, 6, stubs);
-      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    int classes [CUT_CLASSES];
+    int delays [10];
+    int served_by_delay [10];
+    foreach (classes[index]) classes[index] = 0;
+    foreach (delays[index]) delays[index] = 0;
+    foreach (served_by_delay[index]) served_by_delay[index] = 0;
+
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    placement = 0;
+    after_return = 0;
+    for (offset = FIRST_OFFSET; offset <= LAST_OFFSET && !after_return; offset++) begin
+      int lead;
+      cut_value = (($urandom & 'hff00) | 'h1) & SCAN_CONFIG_MASK;
+      first_value = (($urandom & 'hff00) | 'h2) & SCAN_CONFIG_MASK;
+      lead = offset < 0 ? 2 : 1;
+      setup_time = $realtime + lead * PCLK_PERIOD;
+      fork
+        begin
+          int unused;
+          pclk_cycles(lead);
+          apb_access(1, ADDRESS_SCAN_CONFIG, cut_value, unused, cut_status, cut_cycles);
+          done_time = apb_done_time;
+        end
+        begin
+          // clk falls at every whole period; offset 0 is the first fall at or after the setup drive
+          fall_index = ($rtoi(setup_time * 1000.0 + 0.5) + period_ps - 1) / period_ps + offset;
+          #(fall_index * period_ps / 1000.0 - period_ns / 2.0 - $realtime);
+          @(negedge clk);
+          fall_time = $realtime;
+          rst_n = 1'b0;
+          repeat (CORE_RESET_MINIMUM) @(negedge clk);
+          rst_n = 1'b1;
+          reset_rise_time = $realtime;
+        end
+      join
+      if ($rtoi(fall_time * 1000.0 + 0.5) != fall_index * period_ps)
+        fail($sformatf("bench fault: core reset at %0.3f ns, meant clk falling edge %0d", fall_time, fall_index));
+
+      if (offset < 0) classes[CUT_BEFORE_SETUP]++;
+      if (cut_status == APB_ERROR && cut_cycles == 2) classes[CUT_REFUSED_AT_SETUP]++;
+      if (cut_status == APB_ERROR && cut_cycles > 2) classes[CUT_REFUSED_WAITING]++;
+      if (cut_status == APB_OK && fall_time < done_time) classes[CUT_SERVED]++;
+      if (cut_status == APB_OK && fall_time >= done_time) classes[CUT_AFTER_COMPLETION]++;
+      if (cut_status == APB_OK && fall_time >= done_time + RETURN_TIME) begin
+        classes[CUT_AFTER_RETURN]++;
+        after_return = 1;
+      end
+
+      // first access, pclk cycle delay after the release
+      write_first = placement % 4 == 0 && (placement / 40) % 2 == 1;
+      @(negedge pclk);
+      while ($realtime < reset_rise_time + (placement % 4 == 0 ? (placement / 4) % 10 : 2) * PCLK_PERIOD)
+        @(negedge pclk);
+      start_time = $realtime;
+      delay = $rtoi((start_time - reset_rise_time) / PCLK_PERIOD);
+      if (write_first) config_write(first_value, first_status);
+      else apb_read(ADDRESS_SCAN_CONFIG, data, first_status);
+      registers_checked++;
+      if (first_status != APB_OK && delay >= SETTLE_PCLK)
+        fail($sformatf("core reset at clk offset %0d: %s set up %0d pclk cycles after it %s", offset,
+                       access_name(write_first), delay, outcome(first_status)));
+      if (!write_first && first_status == APB_ERROR && data != 0)
+        fail($sformatf("core reset at clk offset %0d: refused first read returns %08x", offset, data));
+      if (!write_first && first_status == APB_OK && data != SCAN_CONFIG_RESET)
+        fail($sformatf("core reset at clk offset %0d: first read gives %04x", offset, data));
+      if (delay < 10) begin
+        delays[delay]++;
+        if (first_status == APB_OK) served_by_delay[delay]++;
+      end
+
+      // SCAN_CONFIG once the core must serve, unless the first read showed it
+      if (write_first || first_status != APB_OK) begin
+        @(negedge pclk);
+        while ($realtime < reset_rise_time + SETTLE_PCLK * PCLK_PERIOD) @(negedge pclk);
+        apb_read(ADDRESS_SCAN_CONFIG, data, status);
+        registers_checked++;
+        expected_value = write_first && first_status == APB_OK ? first_value : SCAN_CONFIG_RESET;
+        if (status != APB_OK) fail($sformatf("read %0d pclk cycles after a core reset refused", SETTLE_PCLK));
+        else if (data == cut_value) fail($sformatf("core reset at clk offset %0d: the cut write took effect", offset));
+        else if (data != expected_value)
+          fail($sformatf("core reset at clk offset %0d: SCAN_CONFIG reads %04x after a first %s %s, expected %04x",
+                         offset, data, access_name(write_first), outcome(first_status), expected_value));
+      end
+      placement++;
     end
-    drain();
+
+    $display("core reset in %0d clk cycles from %0d to %0d around a write: %0d before its setup phase, %0d refused in the setup phase, %0d refused after wait states, %0d served and then cut, %0d after it completed, %0d after its return to zero",
+             placement, FIRST_OFFSET, offset - 1, classes[CUT_BEFORE_SETUP], classes[CUT_REFUSED_AT_SETUP],
+             classes[CUT_REFUSED_WAITING], classes[CUT_SERVED], classes[CUT_AFTER_COMPLETION],
+             classes[CUT_AFTER_RETURN]);
+    $display("first access after the core reset, pclk cycles 0 to 9: set up %p, served %p", delays, served_by_delay);
+    if (!after_return || classes[CUT_BEFORE_SETUP] == 0 || classes[CUT_REFUSED_WAITING] == 0 ||
+        classes[CUT_SERVED] == 0 || classes[CUT_AFTER_COMPLETION] == 0)
+      fail("core reset sweep did not reach every part of the transfer");
+    foreach (delays[index])
+      if (delays[index] == 0) fail($sformatf("no first access set up %0d pclk cycles after a core reset", index));
+    if (served_by_delay.sum() == 0 || served_by_delay.sum() == delays.sum())
+      fail("first accesses after the core reset were not both refused and served");
+  endtask
+
+  // Each reset alone from an unset start, core resets in mid-event and in
+  // each clk cycle of an APB transfer
+  task automatic test_core_reset();
+    logic [63:0] stubs [$];
+    int target;
+    int data;
+    apb_status_t status;
+    unset_start_resets();
 
     // reset 150 cycles into an event; the source goes on with its tail
     for (int index = 0; index < 3; index++) begin
@@ -962,45 +1223,9 @@ module htf_tb;
                          outcome(status), data, cycles));
       end
     join
-
-    // reset in each cycle of a transfer, then an access in the first cycle
-    // after it: a read in even rounds, so that a late cut write would show,
-    // and a write in odd ones
     pclk_cycles(SETTLE_PCLK);
-    measure_transfer(length);
-    for (int offset = 0; offset <= length + 1; offset++) begin
-      cut_value = (($urandom & 'hff00) | 'h1) & SCAN_CONFIG_MASK;
-      first_value = (($urandom & 'hff00) | 'h2) & SCAN_CONFIG_MASK;
-      pclk_cycles(2);
-      fork
-        config_write(cut_value, cut_status);
-        begin
-          pclk_cycles(offset);
-          core_reset(CORE_RESET_MINIMUM);
-        end
-      join
-      if (offset % 2 == 0) apb_read(ADDRESS_SCAN_CONFIG, data, first_status);
-      else config_write(first_value, first_status);
-      if (offset % 2 == 0 && first_status == APB_OK && data != SCAN_CONFIG_RESET)
-        fail($sformatf("core reset at transfer cycle %0d: first read gives %04x", offset, data));
-      pclk_cycles(SETTLE_PCLK);
-      apb_read(ADDRESS_SCAN_CONFIG, data, status);
-      registers_checked++;
-      if (status != APB_OK) begin
-        fail($sformatf("read %0d pclk cycles after a core reset refused", SETTLE_PCLK));
-      end else if (data == cut_value) begin
-        fail($sformatf("core reset at transfer cycle %0d: the cut write took effect", offset));
-      end else if (offset % 2 == 1 && first_status == APB_OK && data != first_value) begin
-        fail($sformatf("core reset at transfer cycle %0d: write served in the first cycle after it reads %04x",
-                       offset, data));
-      end else if (!(offset % 2 == 1 && first_status == APB_OK) && data != SCAN_CONFIG_RESET) begin
-        fail($sformatf("core reset at transfer cycle %0d: SCAN_CONFIG reads %04x, expected %04x", offset, data,
-                       SCAN_CONFIG_RESET));
-      end
-      $display("core reset at transfer cycle %0d: cut write %s, %s in the first cycle after %s", offset,
-               outcome(cut_status), access_name(offset % 2),
-               outcome(first_status));
-    end
+
+    core_reset_sweep();
     config_write(SCAN_CONFIG_RESET, status);
 
     // clean events after the last reset
@@ -1011,10 +1236,15 @@ module htf_tb;
     end
     drain();
     check_counters();
-    $display("core_reset: resets in mid-event and in %0d cycles of a transfer", length + 2);
+    $display("core_reset: resets alone from an unset start, in mid-event and in each clk cycle of a transfer");
   endtask
 
-  // APB reset in each cycle of a transfer while events run
+  // APB reset in each cycle of a transfer while events run. The slave is
+  // reset at the third pclk edge after presetn falls, so presetn starts up
+  // to two cycles before the write: edge 0 is the one at which the slave
+  // would raise the request. Each edge is run twice, with a read first after
+  // the reset, which shows whether the cut write took effect, and with a
+  // write first, which must be served and hold.
   task automatic test_apb_reset();
     logic [63:0] stubs [$];
     int length;
@@ -1024,6 +1254,12 @@ module htf_tb;
     int cut_value;
     int first_value;
     int cut_index;
+    int no_effect;
+    int took_effect;
+    int in_access;
+    int in_return;
+    realtime setup_time;
+    realtime reset_edge;
     apb_status_t status;
     apb_status_t second_status;
     apb_status_t cut_status;
@@ -1034,83 +1270,99 @@ module htf_tb;
       void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
     end
 
-    @(negedge pclk);
+    pclk_cycles(SETTLE_PCLK);
     measure_transfer(length);
     old_value = SCAN_CONFIG_RESET;
-    for (int offset = 0; offset <= length + 1; offset++) begin
+    no_effect = 0;
+    took_effect = 0;
+    in_access = 0;
+    in_return = 0;
+    for (int placement = 0; placement < 2 * (length + 4); placement++) begin
+      int step;
+      bit read_first;
+      step = placement / 2;
+      read_first = placement % 2 == 0;
       cut_value = old_value;
       while (cut_value == old_value) cut_value = (($urandom & $urandom) & 'h0f00) | $urandom_range(8, 5);
       pclk_cycles(4);
       cut_index = config_writes.size();
+      setup_time = $realtime + 2 * PCLK_PERIOD;
+      reset_edge = setup_time + (step + 0.5) * PCLK_PERIOD;
       fork
-        config_write(cut_value, cut_status);
         begin
-          pclk_cycles(offset);
-          apb_reset(APB_RESET_MINIMUM);
+          pclk_cycles(2);
+          config_write(cut_value, cut_status);
+        end
+        begin
+          pclk_cycles(step);
+          apb_reset_now(APB_RESET_MINIMUM);
         end
       join
-      if (offset % 2 == 0) begin
-        // read first: the old value or the cut one, whole and stable
+      if (cut_status == APB_CUT && step > 0) in_access++;
+      if (cut_status == APB_OK && reset_edge > apb_done_time && reset_edge <= apb_done_time + 3 * PCLK_PERIOD)
+        in_return++;
+
+      if (read_first) begin
+        // the old value or the cut one, whole and stable
         apb_read(ADDRESS_SCAN_CONFIG, data, status);
         apb_read(ADDRESS_SCAN_CONFIG, second, second_status);
         registers_checked += 2;
         if (status != APB_OK || second_status != APB_OK) fail("read after an APB reset refused");
         if (data != second) fail($sformatf("SCAN_CONFIG changed after an APB reset: %04x then %04x", data, second));
         if (data != old_value && data != cut_value)
-          fail($sformatf("APB reset at transfer cycle %0d: SCAN_CONFIG reads %04x, neither %04x nor %04x",
-                         offset, data, old_value, cut_value));
+          fail($sformatf("APB reset at edge %0d of a write: SCAN_CONFIG reads %04x, neither %04x nor %04x",
+                         step, data, old_value, cut_value));
         if (cut_status == APB_OK && data != cut_value)
-          fail($sformatf("APB reset at transfer cycle %0d: write served but not in effect", offset));
+          fail($sformatf("APB reset at edge %0d of a write: write served but not in effect", step));
         if (cut_status == APB_ERROR && data == cut_value)
-          fail($sformatf("APB reset at transfer cycle %0d: refused write took effect", offset));
+          fail($sformatf("APB reset at edge %0d of a write: refused write took effect", step));
         if (config_writes[cut_index].status == WRITE_MAYBE) begin
           config_writes[cut_index].status = data == cut_value ? WRITE_DONE : WRITE_REFUSED;
           config_writes[cut_index].finish = cycle;
         end
+        if (data == cut_value) took_effect++;
+        else no_effect++;
         old_value = data;
       end else begin
-        // write first: it must be served and stay in effect
+        // a write set up in the first cycle after the reset
         first_value = (($urandom & $urandom) & 'h0f00) | $urandom_range(8, 5);
         config_write(first_value, status);
         if (status != APB_OK) fail("write in the first cycle after an APB reset refused");
         apb_read(ADDRESS_SCAN_CONFIG, data, status);
         registers_checked++;
         if (status != APB_OK || data != first_value)
-          fail($sformatf("APB reset at transfer cycle %0d: SCAN_CONFIG reads %04x after writing %04x", offset, data,
+          fail($sformatf("APB reset at edge %0d of a write: SCAN_CONFIG reads %04x after writing %04x", step, data,
                          first_value));
         old_value = first_value;
       end
-      $display("APB reset at transfer cycle %0d: cut write %s", offset, outcome(cut_status));
+      $display("APB reset at edge %0d of a write, %s first: cut write %s", step, access_name(!read_first),
+               outcome(cut_status));
     end
     drain();
     check_counters();
-    $display("apb_reset: APB resets in %0d cycles of a transfer while events ran", length + 2);
+    $display("apb_reset: %0d cut writes without effect, %0d with; %0d cut in the access phase, %0d resets in the return to zero",
+             no_effect, took_effect, in_access, in_return);
+    if (no_effect == 0 || took_effect == 0 || in_access == 0 || in_return == 0)
+      fail("APB reset sweep did not reach every outcome");
   endtask
 
-  // Both resets at their minimums from a state the bench has not set
+  // Both resets at their minimums from a state the bench has not set, in
+  // mid-event, and in each cycle of a write from the edge at which the slave
+  // would raise the request
   task automatic test_both_resets();
     logic [63:0] stubs [$];
     int data;
     int cut_value;
+    int first_value;
+    int length;
+    int cut_count;
+    int completed;
+    int in_return;
+    realtime reset_edge;
     apb_status_t status;
     apb_status_t first_status;
     apb_status_t cut_status;
-    rst_n = 1'b1;
-    presetn = 1'b1;
-
-    // random inputs before any reset
-    repeat (40) schedule.push_back({1'($urandom), $urandom, $urandom});
-    repeat (20) begin
-      @(negedge pclk);
-      psel = 1'($urandom);
-      penable = 1'($urandom);
-      pwrite = 1'($urandom);
-      paddr = 12'($urandom);
-      pwdata = $urandom;
-    end
-    schedule.delete();
-    psel = 1'b0;
-    penable = 1'b0;
+    random_inputs();
 
     fork
       core_reset(CORE_RESET_MINIMUM);
@@ -1154,13 +1406,61 @@ module htf_tb;
     else if (data == cut_value) fail("write cut by both resets took effect");
     else if (data != (first_status == APB_OK ? 'h0307 : SCAN_CONFIG_RESET))
       fail($sformatf("SCAN_CONFIG reads %04x after a write that was %s", data, outcome(first_status)));
+
+    // both in each cycle of a write
+    pclk_cycles(SETTLE_PCLK);
+    measure_transfer(length);
+    cut_count = 0;
+    completed = 0;
+    in_return = 0;
+    for (int step = 0; step <= length + 3; step++) begin
+      cut_value = (($urandom & 'hff00) | 'h1) & SCAN_CONFIG_MASK;
+      first_value = (($urandom & 'hff00) | 'h2) & SCAN_CONFIG_MASK;
+      pclk_cycles(2);
+      reset_edge = $realtime + (step + 2.5) * PCLK_PERIOD;
+      fork
+        begin
+          pclk_cycles(2);
+          config_write(cut_value, cut_status);
+        end
+        begin
+          pclk_cycles(step);
+          fork
+            core_reset(CORE_RESET_MINIMUM);
+            apb_reset_now(APB_RESET_MINIMUM);
+          join
+        end
+      join
+      if (cut_status == APB_CUT) cut_count++;
+      if (cut_status == APB_OK) completed++;
+      if (cut_status == APB_OK && reset_edge > apb_done_time && reset_edge <= apb_done_time + 3 * PCLK_PERIOD)
+        in_return++;
+      @(negedge pclk);
+      config_write(first_value, first_status);
+      while ($realtime < reset_rise_time + SETTLE_PCLK * PCLK_PERIOD) @(negedge pclk);
+      apb_read(ADDRESS_SCAN_CONFIG, data, status);
+      registers_checked++;
+      if (status != APB_OK) fail("read after both resets refused");
+      else if (data == cut_value) fail($sformatf("both resets at edge %0d of a write: the cut write took effect", step));
+      else if (data != (first_status == APB_OK ? first_value : SCAN_CONFIG_RESET))
+        fail($sformatf("both resets at edge %0d of a write: SCAN_CONFIG reads %04x after a first write that was %s",
+                       step, data, outcome(first_status)));
+      $display("both resets at edge %0d of a write: cut write %s, write in the first cycle after %s", step,
+               outcome(cut_status), outcome(first_status));
+    end
+    if (cut_count == 0 || completed == 0 || in_return == 0)
+      fail($sformatf("both-reset sweep: %0d writes cut, %0d completed, %0d resets in the return to zero", cut_count,
+                     completed, in_return));
+
+    open_input();
     for (int index = 0; index < 2; index++) begin
       build_event(STUB_LIMIT, 6, stubs);
       void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
     end
     drain();
     check_counters();
-    $display("both_resets: both resets at their minimums, from an unset start and in mid-transfer");
+    $display("both_resets: both resets at their minimums, from an unset start, in mid-event and in %0d cycles of a write",
+             length + 4);
   endtask
 
   // Every register
@@ -1208,7 +1508,7 @@ module htf_tb;
     apb_write(ADDRESS_SCAN_CONFIG, SCAN_CONFIG_RESET, status);
 
     // input open only after the first end-of-event word
-    while (core_in_reset || cycle < reset_release_cycle + OPEN_LATE + 20) @(posedge clk);
+    while (core_in_reset || cycle < framing.open_cycle + 20) @(posedge clk);
     @(negedge pclk);
     expect_register(ADDRESS_STATUS, 0, "STATUS before the first end-of-event word");
     open_input();
@@ -2092,15 +2392,15 @@ module htf_tb;
         test_breach();
       end
       "core_reset": begin
-        watchdog_cycles = 14000;
+        watchdog_cycles = 50000;
         test_core_reset();
       end
       "apb_reset": begin
-        watchdog_cycles = 8000;
+        watchdog_cycles = 12000;
         test_apb_reset();
       end
       "both_resets": begin
-        watchdog_cycles = 8000;
+        watchdog_cycles = 12000;
         test_both_resets();
       end
       "registers": begin
