@@ -542,13 +542,14 @@ Reset and test coverage
 -----------------------
 
 The tables below map each rule of this specification and of the interface
-description on resets, test mode, framing, the track table's overflow and the
-workload figures to the run or check that covers it. Bench runs are named by
-their plusargs (``test=core_reset``), project checks by their make target and
-sign-off checks by their own names. Sign-off runs every bench run on the RTL
-and, in its ``gatesim`` check, on the synthesized and final netlists of both
-levels from three random start states and from all ones. That is the only
-random start the bench gets, since on RTL it starts from zeros.
+description on resets, test mode, framing, the track table's overflow, the
+second candidate of a row and the workload figures to the run or check that
+covers it. Bench runs are named by their plusargs (``test=core_reset``),
+project checks by their make target and sign-off checks by their own names.
+Sign-off runs every bench run on the RTL and, in its ``gatesim`` check, on the
+synthesized and final netlists of both levels from three random start states
+and from all ones. That is the only random start the bench gets, since on
+RTL it starts from zeros.
 
 A rule counts as covered only where a run does what the rule says in full. We
 judged this from the testbench code and from RTL runs of the bench with extra
@@ -559,8 +560,10 @@ and ``make lockstep``. The resets from an unset start, the reset sweeps in
 ``clk`` and ``pclk`` steps and the exact opening edge came into the bench
 after run r10. With them every bench run passed on the RTL and in
 ``gatesim`` on run r10's synthesized and final netlists of both levels, and
-the rows on them rest on counts that the bench checks itself. A partial row
-or a miss says what is left out.
+the rows on them rest on counts that the bench checks itself. The row pairs
+of ``test=overflow`` and the core resets alone during an event's scan, merge,
+readback and records came in after run r11. Every bench run passes with them
+on the RTL. A partial row or a miss says what is left out.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
@@ -580,13 +583,14 @@ Resets in traffic
      - ``rst_n`` is held for 48 cycles, 150 and 400 cycles into the first of
        a series of 384-stub events, while the source drives on through the
        reset and the clear sweep. The cut event must leave no record, and every
-       later event and counter must match the model. The dense runs reset once,
-       about 200 cycles into the window of a sparse event.
-     - Partial. No core reset alone lands while an event is scanned, merged,
-       read back or sent. Both ``test=core_reset`` placements follow a drained
-       source, and the dense resets fall 197 and 243 cycles after an
-       end-of-event word, after that event's last record. Only
-       ``test=both_resets`` resets during a readback, with both resets.
+       later event and counter must match the model. ``test=core_reset`` then
+       resets 40, 95 and 150 cycles after a 384-stub event's end-of-event word
+       is on the pins (while the slices scan it, while the merge builds its
+       table and during its readback) and in the cycle after its first
+       record. The bench fails if a record comes before the first three or if
+       the event ends before any of them. The dense runs reset once, about 200
+       cycles into the window of a sparse event.
+     - Covered.
    * - An APB reset alone resets the slave only, and the register file keeps
        its contents (interface description, Resets).
      - ``test=apb_reset``
@@ -799,10 +803,114 @@ Framing breaches and the track table
        events overflow, and the kept tracks, their order, the flags and the
        counter must match the model.
      - Covered.
+   * - Of the candidates of one slice row the two with the highest count
+       are kept, among equal counts the lower column and then the lower
+       z-bin, slot 0 the better (Scan).
+     - ``test=overflow``
+     - At threshold 2 and no seed mask, every column of slice 0 holds in turn
+       a pair of candidates in one row at the z-bins 2k and 2k + 1, the first
+       at count 2 or 3 and the second at count 2, for each k. The 64 pairs
+       take events of up to four pairs in consecutive rows (16 events in the
+       RTL run), and each event is built until the model shows all its
+       candidates in the table. Both candidates of every pair must appear in
+       the records.
+     - Covered for slice 0, the copy whose own sign-off the bench serves. The
+       other copies get such pairs only by chance in ``test=dense``.
 
 The source's duty to send an end-of-event word when it starts from idle has
 no behaviour of its own in the design beyond the discard after a reset, so it
 has no row.
+
+Mutants that no port can show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check judges the partition's mutants through the top bench,
+with the mutant in ``u_slice0``. The mutants below survive it, and none of
+them changes what a port of ``htf_top`` shows, in function or in test mode.
+Each was reproduced as a patched copy of the RTL (in ``u_slice0``, or in
+``u_slice7`` for the top's mutant 3) and run through all twelve bench runs.
+In every run the values of all ``htf_top`` ports at every ``clk`` and ``pclk``
+edge were the same as with the RTL. Numbers are those of sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 40 16
+
+   * - mutant
+     - change
+     - why no port shows it
+     - ``u_slice0.cand_data`` in the runs
+   * - partition 1, 97, 99
+     - ``open_gate`` of ``u_scan.g_column[c].u_gate`` (c = 4, 13, 0) loses
+       its ``~rst_n`` term.
+     - The column's scan registers (``data``, ``next_count_q``,
+       ``center_count_q`` and the qualified flags) are not clocked in reset,
+       so a reset that cuts a scan leaves the last row's counts in them, and
+       ``u_tree_gate``, open in reset, loads the tree and pad registers from
+       them. That candidate leaves the partition in the cycles after the next
+       scan starts, ahead of its row 0, since the column registers load zero
+       counts in the scan's first two cycles. The merge reads ``cand_data``
+       only in its own row window, from the timer started by the same
+       end-of-event word, so the record never shows it. It breaks the
+       partition's rule that ``cand_data`` is zero outside rows 0 to 63.
+     - Same as the RTL. No run happens to leave a candidate in those
+       columns when a reset cuts a scan.
+   * - partition 94
+     - ``~rst_n`` inverted in ``open_gate`` of ``u_scan.g_column[15].u_gate``.
+     - Out of reset the gate is open in every cycle, and between scans
+       ``data_valid`` is low, so the registers load the zeros that they hold.
+       In reset it is closed, as for mutant 1.
+     - Same as the RTL.
+   * - partition 24, 95
+     - ``open_gate`` of ``g_column[c].u_column.u_read_gate`` (c = 0, 2) stuck
+       at 1.
+     - The macro's read clock runs in every cycle, but the macro reads only
+       with ``ren_in`` (``read_enable``) high, which is when the gate opens
+       anyway. ``read_data`` and every register keep their values, so only
+       power changes.
+     - Same as the RTL.
+   * - partition 110
+     - ``~rst_n`` inverted in ``open_gate`` of
+       ``g_column[4].u_column.u_write_gate``.
+     - Out of reset the write clock runs in every cycle, and in reset it runs
+       only with ``write_enable`` high. The macro writes only with ``wen_in``
+       (``write_enable``) high, so it sees the same writes. Only power
+       changes.
+     - Same as the RTL.
+   * - partition 107
+     - ``scan_cycle == BUSY_CYCLES`` stuck at 0 in ``u_scan``, so ``busy``
+       never falls after the first scan until a reset.
+     - The column, tree and output gates stay open. Between scans
+       ``data_valid`` is low, so the pipeline loads zeros, which it holds
+       anyway when the true ``busy`` falls after row 63 has left the output
+       register. ``scan_cycle`` runs on, but it restarts at each scan and
+       feeds only the candidates' row field. Only power changes.
+     - Same as the RTL.
+   * - partition 26
+     - ``u_scan.root_row[2]`` stuck at 0.
+     - Candidates of rows with bit 2 set leave with the wrong row. The merge
+       takes the row from its own timer (``input_row``) and reads only valid,
+       truncated, column, z-bin and count from ``cand_data``, so the records
+       and counters are unchanged.
+     - Differs in every run.
+   * - top 3
+     - ``SE`` of ``u_slice7.u_scan.g_column[12].u_gate.u_icg`` stuck at 1.
+     - The gate is open in every cycle, with the effect of mutant 94 out of
+       reset. Only power changes.
+     - Same as the RTL.
+   * - top 5
+     - ``!hub_vote_word[51]`` stuck at 1 in ``u_stub_buffer.write_valid``.
+     - The end-of-event word is also written to the stub buffer, in its
+       event's pair at the index of the stub count, one past the last stub.
+       The readback reads indices 0 to count - 1 only. With an odd count the
+       word is read as the odd half of the last pair and dropped as absent.
+       The next event in that pair writes its stubs over it before its
+       readback, or reads fewer stubs. No stub read as present changes.
+     - Same as the RTL.
+
+The partition's ``cand_data`` is its own port, so mutants 1, 94, 97, 99 and
+26 could be caught by a bench of ``htf_slice`` alone, which the project does
+not have.
 
 Scan and lockstep
 ~~~~~~~~~~~~~~~~~

@@ -1181,6 +1181,7 @@ module htf_tb;
   // each clk cycle of an APB transfer
   task automatic test_core_reset();
     logic [63:0] stubs [$];
+    int cut_delays [4] = '{40, 95, 150, -1};
     int target;
     int data;
     apb_status_t status;
@@ -1209,6 +1210,29 @@ module htf_tb;
     drain();
     check_counters();
     if (events_checked != 6) fail($sformatf("%0d events reported around the resets, meant 6", events_checked));
+
+    // a reset alone while an event is scanned, merged, read back, and after its first record
+    foreach (cut_delays[index]) begin
+      int end_cycle;
+      int records_before;
+      int events_before;
+      open_input();
+      build_event(STUB_LIMIT, 6, stubs);
+      end_cycle = push_event(stubs, WINDOW, PLACE_RANDOM, take_tag());
+      records_before = records_checked;
+      events_before = events_checked;
+      if (cut_delays[index] < 0) begin
+        while (records_checked == records_before) @(posedge clk);
+      end else begin
+        while (cycle < end_cycle + cut_delays[index]) @(posedge clk);
+        if (records_checked != records_before) fail("bench fault: a record came before the reset meant to cut it");
+      end
+      if (events_checked != events_before) fail("bench fault: the event ended before the reset meant to cut it");
+      $display("core reset %0d cycles after an end-of-event word, %0d records before it", cycle - end_cycle,
+               records_checked - records_before);
+      core_reset(CORE_RESET_MINIMUM);
+      drain();
+    end
 
     // a transfer while the core is held in reset is refused in its first access cycle
     fork
@@ -1649,12 +1673,85 @@ module htf_tb;
     fill_noise(300, stubs);
   endfunction
 
+  // Two candidates in one slice row, in one column at the z-bins 2k and 2k + 1:
+  // the later one at count 2, the threshold of these events, and the earlier
+  // one at 2 or 3. The first stub of a cell has a radius code of 0 to 8 and
+  // stays in the row one column back, and the others have codes from the top
+  // of the range, far apart, and fall out of the row there. The cell is then
+  // the first of its row, and in the next slice the votes cross about three
+  // rows higher or more. The pairs of an event take consecutive rows and never
+  // share a z-bin, and the event is kept only when the model shows every
+  // candidate of its pairs in the table.
+  function automatic bit place_cell(int column, int row, int zbin, int count, ref logic [63:0] stubs [$]);
+    int layers;
+    int phi;
+    int fraction;
+    int code;
+    int stub;
+    vote_t vote;
+    layers = layer_set(count, 0, 0);
+    stub = 0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (((layers >> layer) & 1) == 0) continue;
+      if (stub == 0) code = $urandom_range(8, 0);
+      else if (count == 2) code = $urandom_range(63, 40);
+      else if (stub == 1) code = $urandom_range(39, 24);
+      else code = $urandom_range(63, 52);
+      vote = '{phi: 0, slope: slope_of(code), impact: impact_of(code), zbin: 0, layer: layer, two_strip: 0};
+      fraction = stub == 0 ? $urandom_range(1023, 2 * vote.slope) : $urandom_range(1023, 0);
+      phi = row * 1024 + fraction - hough_sum(vote, 0, column);
+      if (phi < 0 || phi > 65535) return 0;
+      stubs.push_back(stub_word(layer, code, phi, z_in_bin(zbin), 0, random_reserved()));
+      stub++;
+    end
+    return 1;
+  endfunction
+
+  // columns[k] is the column of the pair in z-bins 2k and 2k + 1, or -1
+  function automatic bit build_pair_event(int columns [ZBINS / 2], settings_t settings, ref logic [63:0] stubs [$]);
+    logic [63:0] trial [$];
+    int rows [ZBINS / 2];
+    int first_row;
+    bit placed;
+    event_result result;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      trial.delete();
+      placed = 1;
+      first_row = $urandom_range(ROWS - ZBINS / 2, 0);
+      foreach (columns[pair]) begin
+        if (columns[pair] < 0) continue;
+        rows[pair] = first_row + pair;
+        if (!place_cell(columns[pair], rows[pair], 2 * pair, $urandom_range(3, 2), trial) ||
+            !place_cell(columns[pair], rows[pair], 2 * pair + 1, 2, trial))
+          placed = 0;
+      end
+      if (!placed) continue;
+      result = evaluate(event_of(trial), settings);
+      foreach (columns[pair]) begin
+        if (columns[pair] < 0) continue;
+        if (!in_table(result, 0, columns[pair], rows[pair], 2 * pair) ||
+            !in_table(result, 0, columns[pair], rows[pair], 2 * pair + 1))
+          placed = 0;
+      end
+      if (!placed) continue;
+      shuffle(trial);
+      stubs = trial;
+      return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic test_overflow();
     logic [63:0] stubs [$];
     int overflows;
     int truncations;
     int ties;
     int row_ties;
+    int pending [ZBINS / 2][$];
+    int columns [ZBINS / 2];
+    int pair_events;
+    int pairs_placed;
+    apb_status_t status;
     track_t entries [$];
     power_up(64, 8);
     open_input();
@@ -1691,6 +1788,45 @@ module htf_tb;
                      truncations, ties, row_ties));
     $display("overflow: %0d events over eight tracks, %0d truncated slice rows, %0d ties across rows, %0d in a row",
              overflows, truncations, ties, row_ties);
+
+    // the second slot of a row at the lowest count, every column and z-bin pair of slice 0
+    config_write('h002, status);
+    if (status != APB_OK) fail("SCAN_CONFIG write refused");
+    foreach (pending[pair]) begin
+      for (int column = 0; column < COLUMNS; column++) pending[pair].push_back(column);
+      pending[pair].shuffle();
+    end
+    pair_events = 0;
+    pairs_placed = 0;
+    while (pairs_placed < COLUMNS * ZBINS / 2) begin
+      int dropped;
+      bit placed;
+      foreach (columns[pair]) columns[pair] = pending[pair].size() != 0 ? pending[pair][0] : -1;
+      dropped = ZBINS / 2 - 1;
+      placed = 0;
+      while (!placed && dropped >= 0) begin
+        placed = build_pair_event(columns, settings_of('h002), stubs);
+        if (!placed) begin
+          columns[dropped] = -1;
+          dropped--;
+        end
+      end
+      if (!placed || columns.sum() == -(ZBINS / 2)) begin
+        fail("bench fault: a row pair found no rows");
+        break;
+      end
+      foreach (columns[pair]) begin
+        if (columns[pair] < 0) continue;
+        void'(pending[pair].pop_front());
+        pairs_placed++;
+      end
+      pair_events++;
+      void'(push_event(stubs, WINDOW, PLACE_RANDOM, take_tag()));
+    end
+    drain();
+    check_counters();
+    $display("overflow: %0d events with %0d pairs of candidates in one column of a slice 0 row, the second at count 2",
+             pair_events, pairs_placed);
   endtask
 
   // SPARSE EVENTS WITH CHOSEN FEATURES
@@ -2408,7 +2544,7 @@ module htf_tb;
         test_registers();
       end
       "overflow": begin
-        watchdog_cycles = 5000;
+        watchdog_cycles = 16000;
         test_overflow();
       end
       "dense": begin
