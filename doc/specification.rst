@@ -542,20 +542,28 @@ Reset and test coverage
 -----------------------
 
 The tables below map each rule of this specification and of the interface
-description on resets, test mode, framing, the track table's overflow and the
-workload figures to the run or check that covers it. Bench runs are named by
-their plusargs (``test=core_reset``), project checks by their make target and
-sign-off checks by their own names. Sign-off runs every bench run on the RTL
-and, in its ``gatesim`` check, on the synthesized and final netlists of both
-levels from three random start states and from all ones. That is the only
-random start the bench gets, since on RTL it starts from zeros.
+description on resets, test mode, framing, the track table's overflow, the
+second candidate of a row and the workload figures to the run or check that
+covers it. Bench runs are named by their plusargs (``test=core_reset``),
+project checks by their make target and sign-off checks by their own names.
+Sign-off runs every bench run on the RTL and, in its ``gatesim`` check, on the
+synthesized and final netlists of both levels from three random start states
+and from all ones. That is the only random start the bench gets, since on
+RTL it starts from zeros.
 
 A rule counts as covered only where a run does what the rule says in full. We
 judged this from the testbench code and from RTL runs of the bench with extra
 monitors, kept outside the repository, that printed the APB handshake, the
 resets and the framing state. Every run named here passed in run r09: the
 bench and ``gatesim`` at both levels, ``make fourstate``, ``make scan-shift``
-and ``make lockstep``. A partial row or a miss says what is left out.
+and ``make lockstep``. The resets from an unset start, the reset sweeps in
+``clk`` and ``pclk`` steps and the exact opening edge came into the bench
+after run r10. With them every bench run passed on the RTL and in
+``gatesim`` on run r10's synthesized and final netlists of both levels, and
+the rows on them rest on counts that the bench checks itself. The row pairs
+of ``test=overflow`` and the core resets alone during an event's scan, merge,
+readback and records came in after run r11. Every bench run passes with them
+on the RTL. A partial row or a miss says what is left out.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
@@ -575,52 +583,63 @@ Resets in traffic
      - ``rst_n`` is held for 48 cycles, 150 and 400 cycles into the first of
        a series of 384-stub events, while the source drives on through the
        reset and the clear sweep. The cut event must leave no record, and every
-       later event and counter must match the model. The dense runs reset once,
-       about 200 cycles into the window of a sparse event.
-     - Partial. No core reset alone lands while an event is scanned, merged,
-       read back or sent. Both ``test=core_reset`` placements follow a drained
-       source, and the dense resets fall 197 and 243 cycles after an
-       end-of-event word, after that event's last record. Only
-       ``test=both_resets`` resets during a readback, with both resets.
+       later event and counter must match the model. ``test=core_reset`` then
+       resets 40, 95 and 150 cycles after a 384-stub event's end-of-event word
+       is on the pins (while the slices scan it, while the merge builds its
+       table and during its readback) and in the cycle after its first
+       record. The bench fails if a record comes before the first three or if
+       the event ends before any of them. The dense runs reset once, about 200
+       cycles into the window of a sparse event.
+     - Covered.
    * - An APB reset alone resets the slave only, and the register file keeps
        its contents (interface description, Resets).
      - ``test=apb_reset``
-     - ``presetn`` is held for 4 ``pclk`` cycles in each cycle of a
-       ``SCAN_CONFIG`` write while four full events run. Every record must
-       match the model under the settings in force, and ``SCAN_CONFIG`` must
-       read the old or the cut value, whole and stable.
+     - ``presetn`` is held for 4 ``pclk`` cycles, placed so that the slave is
+       reset at each edge of a ``SCAN_CONFIG`` write from the one that would
+       raise the request to four after the write completes, while four full
+       events run. Every record must match the model under the settings in
+       force, and ``SCAN_CONFIG`` must read the old or the cut value, whole
+       and stable.
      - Covered.
    * - An APB access in the first cycle after ``presetn`` ends.
-     - ``test=apb_reset``
-     - A transfer is set up in the ``pclk`` cycle in which ``presetn`` rises. A
-       write must be served and hold, and a read must return the old or the
-       cut value.
+     - ``test=apb_reset``, ``test=core_reset``
+     - After each placement of the row above a transfer is set up in the
+       ``pclk`` cycle in which ``presetn`` rises, a read once and a write
+       once. The write must be served and hold, and the read must return the
+       old or the cut value. In ``test=core_reset`` a read of ``ID`` follows
+       ``presetn`` alone from an unset start and must be served.
      - Covered.
    * - An APB access in the first cycle after ``rst_n`` ends. It may be
        refused, with no effect, within eight ``pclk`` cycles of ``rst_n``
        rising, and is served later (interface description, Resets).
      - ``test=core_reset``
-     - After each of seven core resets a read or a write starts in the first
-       ``pclk`` cycle. A refused access must have no effect, a served read
-       must return 0x306 and a served write must hold. A read started more
-       than eight cycles later must be served.
-     - Partial. All seven first accesses are refused and no access starts in
-       the cycles between, so the cycle in which the slave serves again is
-       never crossed.
+     - After each core reset of the ``clk`` cycle sweep below, the first
+       access starts in ``pclk`` cycle 0 to 9 after ``rst_n`` rises, in turn
+       in every fourth reset (a read, or a write in every other round of
+       ten), and in cycle 2 in the others. A refused access must have no
+       effect and a refused read must return zero. A served read must return
+       0x306, a served write must hold, and an access from cycle 8 on must be
+       served. The run fails unless every cycle from 0 to 9 was used and
+       both outcomes were seen.
+     - Covered. In the RTL run the access was refused in cycles 0 and 1 and
+       served from cycle 2 on.
    * - After a core reset the stub input takes no word before edge 194
        (edge 192 in test mode), counting the first ``clk`` edge that samples
        ``rst_n`` high as edge 1, then discards and counts every word up to
        the first end-of-event word (Events and framing). ``STATUS[0]`` shows the open input.
-     - ``test=core_reset``, ``test=registers``, ``test=both_resets``
-     - Words driven through the reset and up to 180 cycles after it must not
-       be taken. Words from 216 cycles on are discarded up to the first
-       end-of-event word and counted in ``DISCARDED_WORDS``. ``STATUS[0]``
-       reads 0 before that word and 1 after it.
-     - Partial. The bench drives no word from 180 to 216 cycles after the
-       release, so no run checks the first word taken. RTL simulation with an
-       extra monitor gave edges 194 and 192, the figures of the rule. The
-       first stub after the discarded word then comes at a random cycle of
-       its window, not in the first cycle allowed.
+     - every bench run, ``test=core_reset``, ``test=registers``,
+       ``test=dense +seed=2 +test_mode=1``
+     - The bench's model takes words from edge 194 (192 in test mode) on. When
+       the source restarts after a reset before that edge, it sends a word in
+       every cycle up to the edge before, the last of them an end-of-event
+       word, and then the end-of-event word to be discarded at the edge
+       itself. An early or a late opening fails the records and counters. In
+       ``test=core_reset`` the words run from the start of ``rst_n`` alone,
+       the first stub comes at edge 195 and that event's end-of-event word at
+       edge 671. ``DISCARDED_WORDS`` must read 1, and ``STATUS[0]`` must read
+       0 before the opening and 1 after it. The run fails unless the stimulus
+       hit those edges.
+     - Covered.
 
 Minimum reset length and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -635,17 +654,25 @@ Minimum reset length and the crossing
      - status
    * - ``rst_n`` alone at its minimum (48 ``clk`` cycles, at least four
        ``pclk`` periods) from a random start (interface description, Resets).
-     - none
-     -
-     - Miss. Every run that starts from an unset state asserts both resets
-       together (``test=both_resets``) or holds ``rst_n`` for 64 cycles with
-       ``presetn``. The later 48-cycle resets start from states that the
-       traffic left.
+     - ``test=core_reset`` in ``gatesim``
+     - Random stub and APB inputs come first, then ``presetn`` alone (next
+       row), then ``rst_n`` alone for exactly 48 cycles with ``presetn`` high
+       and a word on the stub input in every cycle. A read in the first
+       ``pclk`` cycle after must be refused with zero data or return 0x306.
+       ``STATUS`` must read 0 before the opening and 1 after it,
+       ``SCAN_CONFIG`` 0x306 and every counter its reset value
+       (``DISCARDED_WORDS`` 1), and two events must match the model.
+     - Covered.
    * - ``presetn`` alone at its minimum (4 ``pclk`` cycles) from a random
        start.
-     - none
-     -
-     - Miss, for the same reason.
+     - ``test=core_reset`` in ``gatesim``
+     - After the random inputs ``presetn`` is held for exactly 4 ``pclk``
+       cycles, before the core has been reset. ``pready`` must be low after
+       the third edge, and a read of ``ID`` set up in the first cycle after
+       must be served and return 0x48544601.
+     - Covered. The register file has no known contents before its first
+       reset, so only ``ID`` is read. That it keeps its contents through an
+       APB reset is shown by ``test=apb_reset``.
    * - Both resets at their minimums, together, from a random start.
      - ``test=both_resets`` in ``gatesim``, ``make fourstate``
      - Random stub and APB inputs come before any reset. After both resets a
@@ -657,30 +684,44 @@ Minimum reset length and the crossing
    * - ``rst_n`` at its minimum in each cycle of an APB transfer (interface
        description, Resets, and Design review, DR-5).
      - ``test=core_reset``
-     - ``rst_n`` is held for 48 cycles, started in each ``pclk`` cycle from
-       the setup phase to one cycle after ``pready`` (seven placements). The
-       cut write must never hold after the reset.
-     - Partial. The start moves in whole ``pclk`` cycles, about 10.6 ``clk``
-       cycles apart. The reset reached the register file before the request,
-       with the acknowledge raised and in the return to zero, but never in the
-       ``clk`` cycles in which the request crosses the synchronizer, is first
-       seen and is written.
+     - ``rst_n`` is held for 48 cycles, started in each ``clk`` cycle from 12
+       before the setup phase of a ``SCAN_CONFIG`` write until a start at
+       least three ``pclk`` cycles after the write completed (103 placements
+       in the RTL run). The cut write must never hold after the reset. The
+       bench sorts the placements by what the ports show and fails unless
+       some resets started before the setup phase, some writes were refused
+       after wait states, some were served before the reset started, and
+       some resets started after the write completed and after its return
+       to zero.
+     - Covered. The bench cannot see the cycles in which the request crosses
+       the synchronizer, is first seen and is written, but one placement in
+       every ``clk`` cycle of the transfer crosses each of them.
    * - ``presetn`` at its minimum in each cycle of an APB transfer.
      - ``test=apb_reset``
-     - ``presetn`` is held for 4 ``pclk`` cycles, started in each cycle from
-       the setup phase to one cycle after ``pready`` (seven placements), with
-       the checks of the APB reset row above.
-     - Partial. ``presetn`` reaches the slave two ``pclk`` edges after it
-       falls, so the slave is reset from the third cycle of the transfer on.
-       The setup phase and the first access cycle are never hit, and every
-       cut write had already been written, so the outcome in which it has no
-       effect never occurs.
+     - ``presetn`` reaches the slave at the third ``pclk`` edge after it
+       falls, so it starts up to two cycles before the write. The slave is
+       then reset at each edge from the one that would raise the request to
+       four after the write completes, twice at each, with the checks of the
+       APB reset rows above. The bench's master drops its transfer at the
+       edge at which the slave is reset, as a master behind its own two-flop
+       synchronizer would. The run fails unless some cut writes had no
+       effect, some took effect, some were cut in the access phase and some
+       resets fell in the return to zero.
+     - Covered. In the RTL run only the reset at the request edge left the
+       write without effect.
    * - Both resets at their minimums in each cycle of an APB transfer.
      - ``test=both_resets``
-     - Both resets start two ``pclk`` cycles into a ``SCAN_CONFIG`` write
-       during traffic. The cut write must not hold, and a write set up in the
-       first cycle after them must hold if it is served.
-     - Miss. The run has one placement only.
+     - Both resets start together (``rst_n`` at the first ``clk`` falling
+       edge after ``presetn`` falls), so that the slave is reset at each edge
+       of a ``SCAN_CONFIG`` write from the one that would raise the request
+       to four after the write completes, and once more two ``pclk`` cycles
+       into a write during traffic. The cut write must not hold, and a write
+       set up in the first cycle after them must hold if it is served. The
+       run fails unless some writes were cut, some completed and some resets
+       fell in the return to zero.
+     - Covered. The slave leaves reset before it sees the core ready, so the
+       RTL refused the first write after every placement of the sweep. Only
+       the placement during traffic served it.
 
 Workload
 ~~~~~~~~
@@ -762,10 +803,114 @@ Framing breaches and the track table
        events overflow, and the kept tracks, their order, the flags and the
        counter must match the model.
      - Covered.
+   * - Of the candidates of one slice row the two with the highest count
+       are kept, among equal counts the lower column and then the lower
+       z-bin, slot 0 the better (Scan).
+     - ``test=overflow``
+     - At threshold 2 and no seed mask, every column of slice 0 holds in turn
+       a pair of candidates in one row at the z-bins 2k and 2k + 1, the first
+       at count 2 or 3 and the second at count 2, for each k. The 64 pairs
+       take events of up to four pairs in consecutive rows (16 events in the
+       RTL run), and each event is built until the model shows all its
+       candidates in the table. Both candidates of every pair must appear in
+       the records.
+     - Covered for slice 0, the copy whose own sign-off the bench serves. The
+       other copies get such pairs only by chance in ``test=dense``.
 
 The source's duty to send an end-of-event word when it starts from idle has
 no behaviour of its own in the design beyond the discard after a reset, so it
 has no row.
+
+Mutants that no port can show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check judges the partition's mutants through the top bench,
+with the mutant in ``u_slice0``. The mutants below survive it, and none of
+them changes what a port of ``htf_top`` shows, in function or in test mode.
+Each was reproduced as a patched copy of the RTL (in ``u_slice0``, or in
+``u_slice7`` for the top's mutant 3) and run through all twelve bench runs.
+In every run the values of all ``htf_top`` ports at every ``clk`` and ``pclk``
+edge were the same as with the RTL. Numbers are those of sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 40 16
+
+   * - mutant
+     - change
+     - why no port shows it
+     - ``u_slice0.cand_data`` in the runs
+   * - partition 1, 97, 99
+     - ``open_gate`` of ``u_scan.g_column[c].u_gate`` (c = 4, 13, 0) loses
+       its ``~rst_n`` term.
+     - The column's scan registers (``data``, ``next_count_q``,
+       ``center_count_q`` and the qualified flags) are not clocked in reset,
+       so a reset that cuts a scan leaves the last row's counts in them, and
+       ``u_tree_gate``, open in reset, loads the tree and pad registers from
+       them. That candidate leaves the partition in the cycles after the next
+       scan starts, ahead of its row 0, since the column registers load zero
+       counts in the scan's first two cycles. The merge reads ``cand_data``
+       only in its own row window, from the timer started by the same
+       end-of-event word, so the record never shows it. It breaks the
+       partition's rule that ``cand_data`` is zero outside rows 0 to 63.
+     - Same as the RTL. No run happens to leave a candidate in those
+       columns when a reset cuts a scan.
+   * - partition 94
+     - ``~rst_n`` inverted in ``open_gate`` of ``u_scan.g_column[15].u_gate``.
+     - Out of reset the gate is open in every cycle, and between scans
+       ``data_valid`` is low, so the registers load the zeros that they hold.
+       In reset it is closed, as for mutant 1.
+     - Same as the RTL.
+   * - partition 24, 95
+     - ``open_gate`` of ``g_column[c].u_column.u_read_gate`` (c = 0, 2) stuck
+       at 1.
+     - The macro's read clock runs in every cycle, but the macro reads only
+       with ``ren_in`` (``read_enable``) high, which is when the gate opens
+       anyway. ``read_data`` and every register keep their values, so only
+       power changes.
+     - Same as the RTL.
+   * - partition 110
+     - ``~rst_n`` inverted in ``open_gate`` of
+       ``g_column[4].u_column.u_write_gate``.
+     - Out of reset the write clock runs in every cycle, and in reset it runs
+       only with ``write_enable`` high. The macro writes only with ``wen_in``
+       (``write_enable``) high, so it sees the same writes. Only power
+       changes.
+     - Same as the RTL.
+   * - partition 107
+     - ``scan_cycle == BUSY_CYCLES`` stuck at 0 in ``u_scan``, so ``busy``
+       never falls after the first scan until a reset.
+     - The column, tree and output gates stay open. Between scans
+       ``data_valid`` is low, so the pipeline loads zeros, which it holds
+       anyway when the true ``busy`` falls after row 63 has left the output
+       register. ``scan_cycle`` runs on, but it restarts at each scan and
+       feeds only the candidates' row field. Only power changes.
+     - Same as the RTL.
+   * - partition 26
+     - ``u_scan.root_row[2]`` stuck at 0.
+     - Candidates of rows with bit 2 set leave with the wrong row. The merge
+       takes the row from its own timer (``input_row``) and reads only valid,
+       truncated, column, z-bin and count from ``cand_data``, so the records
+       and counters are unchanged.
+     - Differs in every run.
+   * - top 3
+     - ``SE`` of ``u_slice7.u_scan.g_column[12].u_gate.u_icg`` stuck at 1.
+     - The gate is open in every cycle, with the effect of mutant 94 out of
+       reset. Only power changes.
+     - Same as the RTL.
+   * - top 5
+     - ``!hub_vote_word[51]`` stuck at 1 in ``u_stub_buffer.write_valid``.
+     - The end-of-event word is also written to the stub buffer, in its
+       event's pair at the index of the stub count, one past the last stub.
+       The readback reads indices 0 to count - 1 only. With an odd count the
+       word is read as the odd half of the last pair and dropped as absent.
+       The next event in that pair writes its stubs over it before its
+       readback, or reads fewer stubs. No stub read as present changes.
+     - Same as the RTL.
+
+The partition's ``cand_data`` is its own port, so mutants 1, 94, 97, 99 and
+26 could be caught by a bench of ``htf_slice`` alone, which the project does
+not have.
 
 Scan and lockstep
 ~~~~~~~~~~~~~~~~~
@@ -892,10 +1037,11 @@ Other reset and test rules
    * - ``test_mode`` passes ``rst_n`` and ``presetn`` around their
        synchronizers.
      - ``test=dense +seed=2 +test_mode=1``
-     - The run resets through the bypass, but every check it makes holds with
-       or without it.
-     - Partial. No figure of this specification depends on the bypass, so
-       no run can tell it is there.
+     - The run resets through the bypass, and the stub input must take its
+       first word after a core reset at edge 192, two edges earlier than
+       through the synchronizer.
+     - Partial. The ``rst_n`` bypass shows in the opening edge. No figure
+       depends on the ``presetn`` bypass, so no run can tell it is there.
    * - ``test_mode`` forces the partition's clock gates open (interface
        description, Partition ports). The partition drives the gates' ``SE``
        from ``scan_en`` or ``test_mode``.
