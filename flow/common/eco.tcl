@@ -61,8 +61,9 @@ proc net_pins {net} {
 # SLEW ON DETOURED ROUTES
 # repair_design buffers a net by its Steiner estimate, so a routed net whose
 # slew comes from a detour (run r12: wire8436/A at 320.1 ps behind 55 fF of
-# wire over 136 um) is found and left as it is. Each load still over the
-# limit gets a buffer halfway between its driver and itself.
+# wire over 136 um) is found and left as it is. Each load still within the
+# stage's slew margin of the limit gets a buffer halfway between its driver
+# and itself.
 set eco_split_cell BUFx12f_ASAP7_75t_R
 
 proc slew_violators {} {
@@ -86,19 +87,33 @@ proc slew_violators {} {
 }
 
 proc split_detoured_nets {} {
-  global block eco_split_cell
+  global block eco_split_cell eco_margins view_input_max_transition
+  # The stage's slew margin applies here too, through a tighter design
+  # limit for the search, since the route after the split moves slews by a
+  # few percent.
+  set_max_transition [expr {$view_input_max_transition * (100 - [dict get $eco_margins slew]) / 100.0}] [current_design]
+  set loads [slew_violators]
+  set_max_transition $view_input_max_transition [current_design]
   set index 0
-  foreach name [slew_violators] {
-    set pin [get_pins $name]
+  foreach name $loads {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "slew at port $name: no split"
+      continue
+    }
     set net [get_nets -of_objects $pin]
     set drivers [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-      error "slew on $name: its net has [llength $drivers] drivers"
+    set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] + [llength $ports] != 1} {
+      error "slew on $name: its net has [llength $drivers] driving pins and [llength $ports] input ports"
     }
     set points {}
-    foreach end [list [lindex $drivers 0] $pin] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
-      set box [$inst getBBox]
+    foreach end [concat $drivers $ports [list $pin]] {
+      if {[get_property $end is_port]} {
+        set box [[$block findBTerm [get_full_name $end]] getBBox]
+      } else {
+        set box [[$block findInst [get_full_name [get_cells -of_objects $end]]] getBBox]
+      }
       lappend points [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
     lassign $points x0 y0 x1 y1
