@@ -197,6 +197,28 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 0 markers
      - 3,989
      - 25,676
+   * - r12
+     - htf_slice
+     - a0c6b5a (clean checkout beside the locked limits, release bars)
+     - sign-off (make signoff), SIGNOFF PASS with the release bars
+     - +29.8
+     - 0
+     - +14.2
+     - 0
+     - 0 markers, DRC pass
+     - 4,539
+     - 31,890
+   * - r12
+     - htf_top
+     - a0c6b5a (clean checkout beside the locked limits, release bars)
+     - sign-off (make signoff), SIGNOFF FAIL on one slew item (320.1 ps); every project check passes
+     - +30.8
+     - 0
+     - +7.9
+     - 0
+     - 0 markers, DRC pass
+     - 4,046
+     - 26,495
    * - x2
      - htf_slice
      - 74198bf (partition scan order by clock leaf, on a clone of bb24a86)
@@ -222,10 +244,10 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``x3_eco_estimate.rst`` (x3), ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
+``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``r12_signoff.rst``, ``x3_eco_estimate.rst`` (x3), ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
-it; runs r04 to r11 and x2 are built from it.
+it; runs r04 to r12 and x2 are built from it.
 
 Outlines at 52% partition utilization (r04, r05): the partition is
 113.00 x 147.42 um (16,659 um2 outline, 16,096 um2 core); the die is an L of

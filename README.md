@@ -9,77 +9,71 @@ across slices and sends up to eight track records per event, each with one
 stub per layer attached. The top (`htf_top`) is an L of 640 x 320 um with the
 output-link block in the notch.
 
-![Top level of run r11 after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r11_top_final.png)
+![Top level of run r12 after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r12_top_final.png)
 
 ## Targets and results
 
-Run r11 is `make signoff` on a clean checkout of commit 648ea79, resumed in
-the same folder on commit d2e05a7 from the ECO stages after the top's
-sign-off had failed hold (record `runs/r11_signoff.rst`). Its figures are
-those of the resumed run, and they are recorded in `runs/signoff.csv`.
+Run r12 is `make signoff` with the release bars (`SIGNOFF_RELEASE=1`) on a
+clean checkout of commit a0c6b5a, beside the locked limits (record
+`runs/r12_signoff.rst`). The partition passed; the top failed sign-off on
+one pin's slew, 0.1 ps over the limit, and passed every other check. Every
+project check passed. The figures below are r12's unless the last column
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r11 |
-| core clock, top | 943 ps | setup +29.1 ps (SS), hold +10.1 ps (FF) in both modes, sign-off's timing at SS, TT and FF | r11 |
-| port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 39.0 ps (sign-off) | r11 |
-| flat timing across both levels | no negative slack | **miss**: func setup -1.3 ps at SS (`stub_in_valid`); func hold +10.1 ps (FF); shift hold +10.1 ps (FF) | r11 |
-| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.0 ps (vote word hold) | r11 |
-| event throughput (testbench workload) | at most 477 cycles per event | 477 | r11 |
-| latency, first stub to last record | at most 1431 cycles | 776 | r11 |
-| partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,890 placed, 16 SRAMs | r11 |
-| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 25,684 placed, 6 SRAMs | r11 |
-| whole design | about 281,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 280,804 placed, 134 SRAMs | r11 |
-| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r11 |
-| partition utilization | 52% | 52.5% placed, 56.3% after the tree and repair | r11 |
-| channels between partitions | at most 12 um | 7.96 um | r11 |
-| SLVT share | at most 32% | 0% | r11 |
-| static IR drop, partition | its 1% share | 0.52% (estimate: memories typical-only) | r11 |
-| static IR drop, top | its 2% share | 1.94% on the worse rail (estimate: memories typical-only) | r11 |
-| power at the workload | | partition 76.0 mW, whole block 658 mW (estimates) | r11 |
-| DRC, LVS | no error beyond a stock block's | pass at both levels | r11 |
-| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r11 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r12 |
+| core clock, top | 943 ps | setup +30.8 ps (SS), hold +7.9 ps (FF) in both modes, sign-off's timing at SS, TT and FF | r12 |
+| port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
+| slew | at most 320 ps on every pin | partition passes; **miss** at the top: `wire8436/A` 320.1 ps | r12 |
+| flat timing across both levels | no negative slack | func setup +29.8 ps (SS), hold +7.9 ps (FF); shift hold +7.9 ps (FF) | r12 |
+| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.9 ps (vote word hold) | r12 |
+| event throughput (testbench workload) | at most 477 cycles per event | 477 | r12 |
+| latency, first stub to last record | at most 1431 cycles | 776 | r12 |
+| partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,890 placed, 16 SRAMs | r12 |
+| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 26,495 placed, 6 SRAMs (r11: 25,684) | r12 |
+| whole design | about 281,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 281,615 placed, 134 SRAMs | r12 |
+| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r12 |
+| partition utilization | 52% | 52.5% placed, 56.3% after the tree and repair | r12 |
+| channels between partitions | at most 12 um | 7.96 um | r12 |
+| SLVT share | at most 32% | 0% | r12 |
+| static IR drop, partition | its 1% share | 0.52% (estimate: memories typical-only) | r12 |
+| static IR drop, top | its 2% share | 1.48% on the worse rail (estimate: memories typical-only) | r12 |
+| power at the workload | | partition 76.0 mW, whole block 658 mW (estimates) | r12 |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | r12 |
+| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r12 |
 
 ## Status
 
-Release 1.0 is not made yet: no commit has passed `make signoff` from a
-clean checkout with every project check passing since r10 (commit 8630d71,
-which had neither the partition's scan order nor the hand-off steps).
+Release 1.0 is not made yet. No commit has passed `make signoff` from a
+clean checkout at both levels with every project check passing since r10
+(commit 8630d71, which had neither the partition's scan order nor the
+hand-off steps).
 
-In r11 both levels passed sign-off: SIGNOFF PASS at `htf_slice` (27
-checks) and `htf_top` (28 checks). Every project check passed in the same
-run except two:
+In r12 (commit a0c6b5a) the partition gave SIGNOFF PASS with the release
+bars (29 checks, the lock and the record among them). The top passed 29
+checks, DRC, the record and the levels among them, and failed the
+electrical check on one pin: `wire8436/A`, a repeater on the scan input
+`scan_in[1]`, at 320.1 ps of slew against 320 ps. Its net runs 136 um but
+carries 55 fF of routed wire, a detour that `repair_design` does not see,
+since it buffers by the Steiner estimate; the ECO stage reported the pin
+and left it. Every project check passed in the same run: flat timing in
+both modes, the budgets, the bus plan, scan shift, lockstep, targets, the
+four-state runs, the cell breakdown, the hand-off views and their
+read-back.
 
-- Flat timing misses setup by 1.3 ps at SS on `stub_in_valid` into
-  `u_stub_in.in_valid`, a path that the top's ECO stage gave five hold
-  buffers for a hold miss of -2.9 ps. The flat run measures the stub
-  input's budget from the mean clock arrival over every register, the
-  partitions' included, which lies later than the mean over the top's own
-  registers that the top's sign-off sees through the partition's timing
-  view. The stub input path thus has less setup room in the flat run than
-  anywhere the flow times it, and the ECO stage's hold repair, which
-  protects only the setup that it sees, spent that room.
-- The hand-off read-back ran beside the hand-off target under make
-  signoff's two jobs and failed on views not yet written. From a4f8a12 it
-  runs after the other checks. Run by hand on r11's views afterwards, it
-  passed, and its bad cases failed as they should.
+What r12 found and fixed:
 
-What r11 found and fixed:
-
-- The ECO and final stages read the SDC before the extracted parasitics,
-  so the port budgets counted from a reference register picked over
-  estimated clock wires, 15 ps later than sign-off's for the stub inputs.
-  The ECO stage saw no miss and made no edit on 648ea79, and sign-off failed
-  hold at -3.2 ps (SS) and -0.07 ps (shift, FF). From d2e05a7 both levels
-  read the SDC after the parasitics, the ECO stage saw both misses and
-  repaired them (top hold +10.1 ps at FF in sign-off).
-- The partition's scan order by clock leaf (74198bf) held in the full run:
-  31,890 placed cells against r10's 33,411, scan shift through every chain
-  at three levels, and the rewired-input bad case now expects any failure
-  of chain 2 (the damaged flop's data net is a scan hop in the new order,
-  so the chain forks rather than breaks).
-- Sign-off refuses `--record` with `--release`. `SIGNOFF_RELEASE=1` gives
-  a release run against the committed record.
+- The partition's timing view gave its inputs no slew limit, so neither
+  the top's repair nor its sign-off judged the slew into a partition, and
+  r11's top drove four partition scan inputs at 351 to 421 ps. From
+  a0c6b5a both timing views give every input `max_transition` of 320 ps;
+  in r12 the top buffered those nets and the flat run lists no partition
+  pin.
+- From 937ddbd the ECO stage puts a buffer halfway between driver and load
+  on each load still over the slew limit after `repair_design`. On r12's
+  final top that split leaves both halves at 65 and 69 ps on their
+  estimates. It has not been routed and signed off yet.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -94,12 +88,14 @@ Closed:
   specification.
 - SIGNOFF PASS at both levels in r10 (8630d71, from a clean checkout, with
   every project check passing) and in r11 (resumed on d2e05a7, flat
-  timing short by 1.3 ps).
+  timing short by 1.3 ps). In r12 the partition passed with the release
+  bars and the top failed one slew item by 0.1 ps, with every project
+  check passing.
 - Hand-off: every view of both levels with a manifest (`make handoff`,
-  built in r11), read back by `make handoff-check` (passed on r10's and r11's views);
-  the integration notes (`doc/integration.rst`, figures of r09 and r10)
-  with the pin table generated from the layout; the reset and test
-  coverage table in the specification.
+  built in r12), read back by `make handoff-check` (passed on r10's, r11's
+  and r12's views); the integration notes (`doc/integration.rst`, figures
+  of r09 and r10) with the pin table generated from the layout; the reset
+  and test coverage table in the specification.
 - Scan shift through every chain of the partition (4 chains, 4,949 flops),
   the top (9 chains, 4,747 flops) and the assembled top (9 chains, 44,339
   flops) on the routed netlists; lockstep of the eight partitions in a
@@ -113,49 +109,52 @@ Closed:
 - Coverage in CI on both levels; the four-state reset simulation; the
   floorplan, scan and constraint checks of CI. Each project check is seen to
   fail on its bad inputs under `tests/cases`.
+- The bench runs for the reset rules (each reset alone at its minimum from
+  an unset start, `rst_n` in every `clk` cycle of an APB transfer, `presetn`
+  and both resets at every `pclk` edge, the first access after `rst_n` in
+  cycles 0 to 9, the stub input's exact opening edge, core resets during an
+  event's scan, merge and readback) and the row pairs of `test=overflow`,
+  merged after r12 (commit 56bc12b). The partition's mutant check gives 90%
+  (27 of 30) with them.
 
 Open:
 
-- Flat timing: the stub input's setup in the flat run (-1.3 ps in r11).
-  The ECO stage's repair timed its new nets by wire-load models (no wire),
-  so it put five hold buffers (about 300 ps at SS) on a miss of 2.9 ps.
-  From the commit after 0075b52 it estimates new nets from the placement.
-  Run x3 (`runs/x3_eco_estimate.rst`) took that ECO stage over r11's
-  routed top: one buffer on that input, 8 hold buffers in all, flat timing
-  passes in both modes (setup +27.9 ps at SS, hold +10.4 ps at FF), and
-  sign-off's timing checks of the top pass. No whole `make signoff` has
-  run with it. The flat run still measures the top's input budgets from a
-  reference about 50 ps later than the top's own sign-off does, which
-  narrows those inputs' window.
-- Release 1.0: a clean `make signoff` of one commit with every check
-  passing, then `make signoff SIGNOFF_RELEASE=1` (or `signoff run
-  --release` at both levels) against the committed record, and the tag.
-  The hand-off manifest of r11 names its commit as modified, because the
-  run's own generated tables and record differ from the commit.
-- In the flat run, a partition's `scan_in[0]` input buffer sees a slew of
-  421 ps against the 320 ps limit (r10: 456 ps on another copy). Each level
-  passes its own electrical check, with the partition's input transition
-  from its SDC, but the top's scan hop into that pin is slower. The flat
-  check reports electrical figures without judging them.
-- Placed size: 280,804 cells against the plan's 210,000, which counted no
-  cell that the flow adds (the specification's "Placed size" gives the
+- The top's slew on `wire8436/A` (r12), with the ECO stage's split of
+  937ddbd not yet run through routing and sign-off.
+- Release 1.0: a clean `make signoff SIGNOFF_RELEASE=1` of one commit with
+  every check passing at both levels, then the tag. The hand-off manifest
+  names its commit as modified, because the run's own generated tables
+  differ from the commit.
+- The bench runs merged after r12 passed sign-off's bench and mutant checks
+  of the partition on the RTL. Their runs on r12's netlists (sign-off's
+  gatesim at both levels) and the partition's coverage were started after
+  r12 and are not recorded yet.
+- Partition mutants 1, 94, 97, 99 and 26 change the partition's own
+  `cand_data` but no port of `htf_top`, and sign-off judges the partition's
+  mutants through the top's bench. The specification lists every surviving
+  mutant with the reason that no port shows it.
+- The top's hold slack at FF is 7.9 ps and its port skew 44.4 ps against
+  47.15 ps in r12, both closer to their limits than in r11 (10.1 and
+  39.0 ps). The top's hold repair after the tree inserted 3,455 buffers in
+  r12 against 2,658 in r11, after a small change in placement; the cause
+  was not isolated.
+- Placed size: 281,615 cells against the plan's 210,000, which counted no
+  cell that the flow adds (the specification's "Placed size" gives r11's
   breakdown). The top's own scan chains keep their stitched order (x1
   measured about 1,000 fewer hold buffers with the order by clock leaf).
-- The top's Liberty views are optimistic for hold by up to 72 ps at SS
+- The top's Liberty views are optimistic for hold by up to 77 ps at SS
   against flat timing, since `write_timing_model` drops the OCV derate, so
   the read-back check holds them only to 88, 68 and 57 ps at SS, TT and FF.
   The integration notes ask the chip to time hold at the ports on the
   netlists and SPEF.
-- Reset and test coverage: 10 rules of the specification are covered only
-  in part and 4 not at all (the table in the specification gives each
-  reason), among them each reset alone at its minimum length from a random
-  start and a core reset in every `clk` cycle of an APB transfer.
+- Reset and test coverage: the rows that stay partial or missed in the
+  specification's table, each with its reason.
 - The ECO stage routes the whole level again after any edit (64 minutes
-  for the top on 8 threads in r11), since the router's incremental mode
+  for the top on 8 threads in r12), since the router's incremental mode
   stopped on pins that had lost their access points.
-- The locked limits are not beside the clean clones that run `make
-  signoff`, so sign-off's lock check was not applicable there; `signoff
-  lock` passes on the working checkout.
+- The flat run measures the top's input budgets from a reference about
+  50 ps later than the top's own sign-off does (r11), which narrows those
+  inputs' window there.
 
 ## Using it
 
@@ -167,7 +166,7 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks and the hand-off views below; about five hours on this machine with `THREADS=4 ROUTE_THREADS=8` (r09); `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars against them |
+| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks and the hand-off views below; about four hours on this machine with `THREADS=4 ROUTE_THREADS=8` (r12); `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars against them |
 | `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
 | `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
 | `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
