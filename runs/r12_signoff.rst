@@ -220,11 +220,13 @@ committed; the committed ones remain those of r11.
 The fix
 -------
 
-Commit 937ddbd adds a step to the ECO stage: after ``repair_design``, each
-load still over the slew limit gets a ``BUFx12f`` halfway between its
-driver and itself. On r12's final top it split ``net8435`` at (427.9, 64.4)
-um, and the two halves read 65 and 69 ps on their estimates. Its effect on
-the routed top is in run x5 below.
+Commits 937ddbd and da8ce37 add a step to the ECO stage: after
+``repair_design``, each load within the stage's slew margin of the limit
+(5%, so 304 ps) gets a ``BUFx12f`` halfway between its driver and itself.
+On r12's final top only ``wire8436/A`` is in that range; the step split
+``net8435`` at (427.9, 64.4) um, and the two halves read 65 and 69 ps on
+their estimates. A run of that ECO stage on r12's routed top was started
+after r12; a first attempt was killed for memory beside r12's sign-off.
 
 Observations not followed up
 ----------------------------
