@@ -563,7 +563,8 @@ after run r10. With them every bench run passed on the RTL and in
 the rows on them rest on counts that the bench checks itself. The row pairs
 of ``test=overflow`` and the core resets alone during an event's scan, merge,
 readback and records came in after run r11. Every bench run passes with them
-on the RTL. A partial row or a miss says what is left out.
+on the RTL and in ``gatesim`` on run r12's synthesized and final netlists of
+both levels. A partial row or a miss says what is left out.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~

@@ -240,3 +240,19 @@ Observations not followed up
 - The top's port skew (44.4 ps, limit 47.15 ps) and FF hold slack (7.9 ps)
   are closer to their limits than in r11, with the tree that came out of
   the changed placement.
+
+After the run
+-------------
+
+The bench runs for the reset rules and the row pairs of ``test=overflow``
+were merged after r12 (56bc12b). Sign-off's checks of that bench, each in a
+run of its own on r12's netlists:
+
+::
+
+    htf_slice  bench, mutants   PASS  90 % (at least 85), 27 of 30 caught; control 70 %, 14 of 20
+    htf_slice  coverage         PASS  100 % of 189 lines, 100 % of 67 branches
+    htf_slice  gatesim          PASS  24 of 24 items (synthesized and final netlists, seeds 1 to 3 and all ones)
+    htf_top    gatesim          PASS  24 of 24 items
+
+The top's bench and mutant checks with that bench ran in CI only.

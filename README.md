@@ -114,8 +114,10 @@ Closed:
   and both resets at every `pclk` edge, the first access after `rst_n` in
   cycles 0 to 9, the stub input's exact opening edge, core resets during an
   event's scan, merge and readback) and the row pairs of `test=overflow`,
-  merged after r12 (commit 56bc12b). The partition's mutant check gives 90%
-  (27 of 30) with them.
+  merged after r12 (commit 56bc12b). With them, in sign-off runs of their
+  own after r12, the partition's mutant check gives 90% (27 of 30), its
+  coverage 100% of lines and branches, and gatesim passes at both levels on
+  r12's synthesized and final netlists (24 of 24 runs each).
 
 Open:
 
@@ -125,10 +127,6 @@ Open:
   every check passing at both levels, then the tag. The hand-off manifest
   names its commit as modified, because the run's own generated tables
   differ from the commit.
-- The bench runs merged after r12 passed sign-off's bench and mutant checks
-  of the partition on the RTL. Their runs on r12's netlists (sign-off's
-  gatesim at both levels) and the partition's coverage were started after
-  r12 and are not recorded yet.
 - Partition mutants 1, 94, 97, 99 and 26 change the partition's own
   `cand_data` but no port of `htf_top`, and sign-off judges the partition's
   mutants through the top's bench. The specification lists every surviving
