@@ -255,4 +255,8 @@ run of its own on r12's netlists:
     htf_slice  gatesim          PASS  24 of 24 items (synthesized and final netlists, seeds 1 to 3 and all ones)
     htf_top    gatesim          PASS  24 of 24 items
 
-The top's bench and mutant checks with that bench ran in CI only.
+The top's bench, coverage and mutant checks with that bench ran in CI
+(``.ci/run`` on 56bc12b with an empty HOME, 72 minutes beside the runs
+above): bench 16 of 16, lines and branches 100% (r12: 99.6% and 99.5%),
+mutants 93.3% (28 of 30), control 100%; the partition's figures there equal
+those above.

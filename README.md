@@ -117,7 +117,10 @@ Closed:
   merged after r12 (commit 56bc12b). With them, in sign-off runs of their
   own after r12, the partition's mutant check gives 90% (27 of 30), its
   coverage 100% of lines and branches, and gatesim passes at both levels on
-  r12's synthesized and final netlists (24 of 24 runs each).
+  r12's synthesized and final netlists (24 of 24 runs each). In CI the
+  top's coverage is 100% of lines and branches with them (r12: 99.6% and
+  99.5%), and CI took 72 minutes beside other runs (44 before the longer
+  bench, alone).
 
 Open:
 
