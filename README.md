@@ -119,8 +119,8 @@ Closed:
   coverage 100% of lines and branches, and gatesim passes at both levels on
   r12's synthesized and final netlists (24 of 24 runs each). In CI the
   top's coverage is 100% of lines and branches with them (r12: 99.6% and
-  99.5%), and CI took 72 minutes beside other runs (44 before the longer
-  bench, alone).
+  99.5%), and CI took 72 minutes beside other runs (41 on 52fc46a, before
+  the longer bench).
 
 Open:
 
