@@ -219,6 +219,17 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 0 markers, DRC pass
      - 4,046
      - 26,495
+   * - x5
+     - htf_top
+     - ECO stage of da8ce37 (split of detoured nets), on r12's routed top
+     - ECO, extracted; sign-off's timing checks pass; 1 router marker
+     - +29.2
+     - 0
+     - +11.1
+     - 0
+     - 1 marker (M3 spacing), DRC not run
+     - 4,047
+     - 26,496
    * - x2
      - htf_slice
      - 74198bf (partition scan order by clock leaf, on a clone of bb24a86)
@@ -244,7 +255,7 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``r12_signoff.rst``, ``x3_eco_estimate.rst`` (x3), ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
+``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``r12_signoff.rst`` (with x5), ``x3_eco_estimate.rst`` (x3), ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
 it; runs r04 to r12 and x2 are built from it.

@@ -260,3 +260,37 @@ The top's bench, coverage and mutant checks with that bench ran in CI
 above): bench 16 of 16, lines and branches 100% (r12: 99.6% and 99.5%),
 mutants 93.3% (28 of 30), control 100%; the partition's figures there equal
 those above.
+
+Run x5: the ECO stage of da8ce37 on r12's routed top
+----------------------------------------------------
+
+x5 ran the ECO stage of da8ce37 and the final stage on r12's
+``9_detail_route.odb`` with r12's partition views, in a folder of its own,
+on 8 routing threads (two earlier attempts were killed for memory beside
+other runs):
+
+::
+
+    routed, extracted, before the ECO: {SS setup} 28.8 {SS hold} 17.9 {FF setup} 303.7 {FF hold} 9.5 slew 1 capacitance 0 fanout 0
+    over: slew
+    edit: 3 cells added or resized
+    6 nets changed and routed globally again; wires of 27254 nets taken out
+    detailed route: 1 router markers
+    routed, extracted, after the ECO: {SS setup} 29.2 {SS hold} 20.0 {FF setup} 308.8 {FF hold} 11.1 slew 0 capacitance 0 fanout 0
+
+Sign-off's timing checks of that top, in a run of their own (``--only
+slack,electrical,parasitics,corners,clocks``), all passed: setup +29.2 ps,
+hold +11.1 ps, port skew 44.1 ps, and ``wire8436/A`` at 242.3 ps (the worst
+slew is now 283.2 ps, at ``u_vote_hub.vote_word_q[49]``).
+
+The detailed route left one marker, which r12's ECO route (the same
+database, edit and thread count, less the split) did not:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net8064
+        bbox = (491.5440, 139.8770) - (491.5620, 139.8910) on Layer M3
+
+Sign-off's DRC was not run on x5. The ECO stage reports markers but does
+not repair them, so a whole run can end on one; this is open.

@@ -70,10 +70,12 @@ What r12 found and fixed:
   a0c6b5a both timing views give every input `max_transition` of 320 ps;
   in r12 the top buffered those nets and the flat run lists no partition
   pin.
-- From 937ddbd the ECO stage puts a buffer halfway between driver and load
-  on each load still over the slew limit after `repair_design`. On r12's
-  final top that split leaves both halves at 65 and 69 ps on their
-  estimates. It has not been routed and signed off yet.
+- From 937ddbd and da8ce37 the ECO stage puts a buffer halfway between
+  driver and load on each load within its 5% slew margin of the limit after
+  `repair_design`. Run x5 took that ECO stage over r12's routed top:
+  sign-off's slack, electrical, parasitics, corners and clocks checks pass
+  (setup +29.2 ps, hold +11.1 ps, `wire8436/A` at 242 ps), but its route
+  left one router marker (M3 spacing to VSS), and DRC was not run on it.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -124,8 +126,10 @@ Closed:
 
 Open:
 
-- The top's slew on `wire8436/A` (r12), with the ECO stage's split of
-  937ddbd not yet run through routing and sign-off.
+- The top's slew on `wire8436/A` (r12): the ECO stage's split passes
+  sign-off's timing checks in x5, but no whole run has used it, and x5's
+  ECO route left one router marker. The ECO stage reports markers and does
+  not repair them.
 - Release 1.0: a clean `make signoff SIGNOFF_RELEASE=1` of one commit with
   every check passing at both levels, then the tag. The hand-off manifest
   names its commit as modified, because the run's own generated tables
