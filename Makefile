@@ -148,12 +148,35 @@ check-slice-cases: $(SLICE_BUILD)/placed.odb
 early-slice: $(SLICE_BUILD)/placed.odb
 	$(call run_check,early sign-off,$(call SLICE_EARLY,$<))
 
-# CI runs the flow through placement. With scan_en high the clock gates' SE
-# pins are held at 1, and OpenSTA then passes no clock through them, so shift
-# mode is held to its names only.
+# SCAN ENABLE
+# Some mode must time scan_en to the SE pins, and the check must fail on
+# constraints that hold it in every mode.
+SCAN_ENABLE_CHECK = OPENROAD="$(OPENROAD)" LIBS="$(3)" scripts/check_scan_enable.sh $(1) $(2)
+SLICE_SCAN_ENABLE = $(call SCAN_ENABLE_CHECK,$(SLICE_BUILD)/placed.odb,fakeregfile_128x64,)
+SCAN_ENABLE_HELD = tests/cases/scan_enable_held.sdc
+
+define scan_enable_checks
+	$(call run_check,scan enable timed,$(1) $(2))
+	@echo "== scan enable check on held constraints"
+	@if $(1) $(firstword $(2)) $(SCAN_ENABLE_HELD) > $(3) 2>&1; then \
+	  cat $(3); echo "the check passed constraints that hold scan_en in every mode"; exit 1; \
+	elif grep -q "no setup and hold check in any mode" $(3); then \
+	  echo "failed as expected: $$(tail -1 $(3))"; \
+	else \
+	  cat $(3); echo "the check failed for another reason"; exit 1; \
+	fi
+endef
+
+check-slice-scan-enable: $(SLICE_BUILD)/placed.odb
+	$(call scan_enable_checks,$(SLICE_SCAN_ENABLE),$(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC),$(SLICE_BUILD)/scan_enable_held.log)
+
+# CI runs the flow through placement. In shift mode test_mode holds the
+# partition's clock gates open through SE, and OpenSTA then passes no clock
+# through them, so shift mode is held to its names only.
 ci-slice: $(SLICE_BUILD)/placed.odb
 	$(call run_check,functional constraints,$(call SLICE_CHECK,constraints,CHECK_SDC=$(SLICE_FUNC_SDC)))
 	$(call run_check,shift constraints,$(call SLICE_CHECK,constraints,CHECK_SDC=$(SLICE_SHIFT_SDC) CHECK_ENDPOINTS=0))
+	$(call scan_enable_checks,$(SLICE_SCAN_ENABLE),$(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC),$(SLICE_BUILD)/scan_enable_held.log)
 	$(call run_check,macros,$(call SLICE_CHECK,macros))
 	$(call run_check,supply,$(call SLICE_CHECK,supply))
 	$(call run_check,floorplan and scan targets,$(call SLICE_FLOORPLAN_CHECK,$<))

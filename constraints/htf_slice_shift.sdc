@@ -12,9 +12,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST CONTROLS
-# Every scan flop takes SI in shift mode.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode holds the clock gates open.
+# Test mode holds the clock gates open. scan_en stays free, so that its paths
+# to the scan flops' SE pins are timed at both corners.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT ELECTRICAL
@@ -36,9 +35,18 @@ set_load 8 $data_outputs
 # scan_out gets 5,800 and the partition keeps 4,172 ps for its side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min -20 $data_inputs
+set shift_inputs [get_ports {rst_n vote_valid vote_word[*] slice_id[*] test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 5000 $shift_inputs
+set_input_delay {*}$outside -min -20 $shift_inputs
 set_output_delay {*}$outside -max 5000 [get_ports {cand_data[*]}]
 set_output_delay {*}$outside -min -30 [get_ports {cand_data[*]}]
 set_output_delay {*}$outside -max 5800 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# SCAN ENABLE
+# scan_en reaches the top's port half a period after the edge and then runs
+# through the top's buffer tree to all eight partitions, so the partition
+# takes it 1,000 ps later than its other inputs. That leaves it 10,000 - 28 -
+# 6,000 = 3,972 ps for its own tree to the SE pins.
+set_input_delay {*}$outside -max 6000 [get_ports scan_en]
+set_input_delay {*}$outside -min -20 [get_ports scan_en]

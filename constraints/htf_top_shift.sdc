@@ -15,10 +15,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode holds the clock gates open and passes the reset pins straight
-# to their domains.
+# Test mode holds the partitions' clock gates open and passes the reset pins
+# straight to their domains. scan_en stays free under its port budget, so
+# that its paths to every SE pin are timed, and the top's clock gates, whose
+# SE is scan_en alone, pass the clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # PARTITION CONSTANTS

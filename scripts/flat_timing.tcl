@@ -56,15 +56,23 @@ read_sdc constraints/htf_top_$mode.sdc
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_propagated_clock [all_clocks]
-# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1,
-# which in shift mode would leave every register behind a clock gate
-# untimed. The gates' SE pins are held at 0 instead, so that their enables
-# come from the data and the clock passes. In functional mode they are 0
-# already.
+# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1. In
+# shift mode test_mode holds the partitions' gates there, which would leave
+# every register behind them untimed, so those SE pins are held at 0 instead
+# and the enables come from the data. The top's gates take scan_en alone,
+# which stays free.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set held_gates {}
+foreach pin [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held_gates $pin
+  }
+}
 sta::suppress_msg 1521
-set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
-sta::unsuppress_msg 1521
+if {[llength $held_gates]} {
+  set_case_analysis 0 $held_gates
+}
+puts "clock gates whose SE was held at 1: [llength $held_gates] of [llength $clock_gates]"
 if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
   puts "bad input: $::env(FLAT_CASE)"
   source $::env(FLAT_CASE)
@@ -145,6 +153,90 @@ foreach copy $copies {
     }
     section "$copy $check inside the partition" {\((MET|VIOLATED)\)} {
       report_checks -path_delay $delay -from $registers -to $registers -format end -digits 1
+    }
+  }
+}
+
+# SCAN ENABLE
+# In shift mode scan_en is free, and every SE pin that it drives must have a
+# setup and a hold check. The insertion delay counts from the port.
+proc finite_extreme {function values} {
+  set kept {}
+  foreach value $values {
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend kept $value
+    }
+  }
+  if {![llength $kept]} {
+    return ""
+  }
+  return [tcl::mathfunc::$function {*}$kept]
+}
+
+if {$mode eq "shift"} {
+  section "scan enable" {insertion delay.*\((MET|VIOLATED)\)} {
+    set enable [get_ports scan_en]
+    # A search frees the path ends of the one before.
+    foreach delay {max min} {
+      set path_end [lindex [find_timing_paths -from $enable -path_delay $delay] 0]
+      if {$path_end eq ""} {
+        error "no timed $delay path from scan_en"
+      }
+      set port_arrival($delay) [get_property [lindex [get_property $path_end points] 0] arrival]
+    }
+    set port_late $port_arrival(max)
+    set port_early $port_arrival(min)
+    set held_names {}
+    foreach pin $held_gates {
+      dict set held_names [get_full_name $pin] 1
+    }
+    set enable_pins {}
+    foreach pin [get_pins -of_objects [concat [all_registers -cells] $clock_gates] -filter "lib_pin_name == SE"] {
+      set name [get_full_name $pin]
+      if {![dict exists $held_names $name]} {
+        dict set enable_pins $name $pin
+      }
+    }
+    # scan_en counts from clk, so the SE pins of chain 8, whose flops run on
+    # pclk, get only the crossing's bound and no hold check.
+    set latest {}
+    set earliest {}
+    set unchecked {}
+    set crossing {}
+    dict for {name pin} $enable_pins {
+      set setup_slack [finite_extreme min [list [get_property $pin slack_max_rise] [get_property $pin slack_max_fall]]]
+      set hold_slack [finite_extreme min [list [get_property $pin slack_min_rise] [get_property $pin slack_min_fall]]]
+      if {$setup_slack ne "" && $hold_slack eq ""} {
+        set clocks {}
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+          foreach clock [get_property $clock_pin clocks] {
+            lappend clocks [get_name $clock]
+          }
+        }
+        if {[lsort -unique $clocks] eq "pclk"} {
+          lappend crossing $name
+          continue
+        }
+      }
+      if {$setup_slack eq "" || $hold_slack eq ""} {
+        lappend unchecked $name
+        continue
+      }
+      lappend latest [finite_extreme max [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]]
+      lappend earliest [finite_extreme min [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]]
+    }
+    sta::report_line [format "SE pins with setup and hold checks: %d of %d (%d clock gates held, left out)" \
+      [llength $latest] [dict size $enable_pins] [llength $held_gates]]
+    sta::report_line [format "insertion delay from the port: earliest %.1f ps, latest %.1f ps" \
+      [expr {[finite_extreme min $earliest] - $port_early}] [expr {[finite_extreme max $latest] - $port_late}]]
+    sta::report_line "SE pins on pclk with the crossing's bound and no hold check: [llength $crossing]"
+    foreach name [lrange $unchecked 0 19] {
+      sta::report_line "no setup or hold check: $name"
+    }
+    report_checks -from $enable -path_delay max -format full_clock_expanded -digits 1
+    report_checks -from $enable -path_delay min -format full_clock_expanded -digits 1
+    if {[llength $unchecked]} {
+      error "[llength $unchecked] SE pins driven from scan_en have no setup or hold check"
     }
   }
 }

@@ -38,6 +38,25 @@ switch $check {
       }
     }
   }
+  scan_enable {
+    # The mode times the scan enable: some SE pin has a setup and a hold check
+    # from the port.
+    read_sdc $sdc
+    set enable [get_ports $::env(CHECK_PORT)]
+    foreach delay {max min} {
+      set ends 0
+      foreach path_end [find_timing_paths -from $enable -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+        if {[get_property [get_property $path_end endpoint] lib_pin_name] eq "SE"} {
+          incr ends
+        }
+      }
+      set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+      puts "$sdc: $kind checks from [get_full_name $enable] at $ends SE pins (counted to 1000)"
+      if {!$ends} {
+        lappend failures "$sdc: no $kind check from [get_full_name $enable] at an SE pin"
+      }
+    }
+  }
   macros {
     # Every macro is placed and fixed, inside the core, on the manufacturing
     # grid, and clear of every other macro.

@@ -285,15 +285,52 @@ for {set attempt 1} {1} {incr attempt} {
     puts $summary "route attempt $attempt stopped at $pin_name (DRT-1231): [$net getName] unrouted"
   }
 }
-set markers 0
-set drc [open $report_dir/eco_route_drc.rpt]
-foreach line [split [read $drc] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
+# ROUTER MARKERS
+# A marker that the route leaves has the wires of its signal nets taken out,
+# and the route runs again, for two rounds at most.
+proc router_markers {report} {
+  set block [ord::get_db_block]
+  set count 0
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+      foreach name $sources {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
   }
+  close $channel
+  return [list $count $nets]
 }
-close $drc
+
+lassign [router_markers $report_dir/eco_route_drc.rpt] markers marked_nets
 puts $summary "detailed route: $markers router markers"
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+  set rerouted {}
+  foreach net $marked_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+  if {![llength $rerouted]} {
+    puts $summary "marker round $round: no signal net to route again"
+    break
+  }
+  puts $summary "marker round $round: wires of [llength $rerouted] nets taken out ([join [lrange $rerouted 0 9] {, }])"
+  utl::teeFileBegin $route_log.$round
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+  utl::teeFileEnd
+  lassign [router_markers $report_dir/eco_route_drc.rpt] markers marked_nets
+  puts $summary "marker round $round: $markers router markers"
+}
 write_db $build_dir/10_eco.odb
 
 # FIGURES AFTER THE EDIT

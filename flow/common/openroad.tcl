@@ -61,9 +61,10 @@ proc set_kit_dont_use {} {
 }
 
 # The flow times scan shift together with the functional paths. The scan
-# enable is left free, so that repair buffers its tree and the chains get
-# hold repair, which sign-off checks in shift mode. The enable switches only
-# between shift cycles of 10 ns, so its setup is left to the shift mode.
+# enable is left free, so that repair buffers its tree and the chains and the
+# enable get hold repair, which sign-off checks in shift mode. The enable
+# switches only between shift cycles of 10 ns, so its setup is left to the
+# shift mode, which times it against that period.
 proc read_flow_sdc {sdc scan_enable} {
   read_sdc $sdc
   unset_case_analysis [get_ports $scan_enable]

@@ -3,9 +3,7 @@
 
 # TOP
 # The partitions enter as the abstract and the timing views by corner that
-# the partition flow writes. TOP_SLICE_LIB=$(TOP_BUILD)/htf_slice_budget.lib
-# times them by the partition's port budgets instead, for a start ahead of
-# the partition.
+# the partition flow writes.
 TOP_BUILD ?= build/htf_top
 TOP_DESIGN := designs/htf_top.json
 TOP_RTL ?= $(call design_files,$(TOP_DESIGN))
@@ -29,9 +27,6 @@ top-route: $(TOP_BUILD)/9_detail_route.odb
 top-eco: $(TOP_BUILD)/10_eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
 top-gds: $(TOP_BUILD)/final.gds
-
-$(TOP_BUILD)/htf_slice_budget.lib: $(TOP_SLICE_LEF) flow/top/slice_budget_lib.tcl
-	$(call run_stage,SLICE_LEF=$(TOP_SLICE_LEF) OUT_LIB=$@ $(OPENROAD) -exit flow/top/slice_budget_lib.tcl,$(TOP_BUILD)/logs/0_slice_budget.log)
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_RTL) flow/top/synth.tcl flow/common/kit.tcl -- "rtl $(TOP_RTL)"
@@ -136,5 +131,6 @@ early-top: $(TOP_BUILD)/placed.odb
 ci-top: $(TOP_BUILD)/placed.odb
 	$(call run_check,functional constraints,$(call TOP_CHECK,constraints,CHECK_SDC=$(TOP_FUNC_SDC)))
 	$(call run_check,shift constraints,$(call TOP_CHECK,constraints,CHECK_SDC=constraints/htf_top_shift.sdc CHECK_ENDPOINTS=0))
+	$(call run_check,scan enable timed,$(call SCAN_ENABLE_CHECK,$(TOP_BUILD)/placed.odb,fakeram_256x64,$(subst %CORNER%,SS,$(TOP_SLICE_LIB))) $(TOP_SDC))
 	$(call run_check,macros,$(call TOP_CHECK,macros))
 	$(call run_check,supply,$(call TOP_CHECK,supply))

@@ -39,7 +39,7 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).log)
 	exit $$failed
 
 # The check must fail on a clock period tightened below what the layout
-# meets.
+# meets, and on a shift mode that holds scan_en.
 flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_BUILD)/cases
 	@$(call FLAT_TIMING,func,SS,$(FLAT_BUILD)/cases/flat_tight_clock,tests/cases/flat_tight_clock.sdc) \
@@ -47,6 +47,14 @@ flat-timing-bad: $(FLAT_INPUTS)
 	@log=$(FLAT_BUILD)/cases/flat_tight_clock.log; \
 	if grep -q "^FAIL: .*negative slack" $$log; then \
 	  echo "flat timing failed as expected: $$(grep '^func' $$log)"; \
+	else \
+	  tail -5 $$log; echo "flat timing failed for another reason"; exit 1; \
+	fi
+	@$(call FLAT_TIMING,shift,SS,$(FLAT_BUILD)/cases/flat_scan_enable_held,tests/cases/flat_scan_enable_held.tcl) \
+	  && { echo "flat timing passed a shift mode that holds scan_en"; exit 1; } || true
+	@log=$(FLAT_BUILD)/cases/flat_scan_enable_held.log; \
+	if grep -q "^FAIL: .*section scan enable: no timed" $$log; then \
+	  echo "flat timing failed as expected: $$(grep -o 'section scan enable: [^,]*' $$log)"; \
 	else \
 	  tail -5 $$log; echo "flat timing failed for another reason"; exit 1; \
 	fi
