@@ -164,7 +164,7 @@ reset is asserted.
      - 48 ``clk`` cycles and at least four ``pclk`` periods
      - core domain to its reset state, partitions' clear sweep started
    * - ``presetn``
-     - 4 ``pclk`` cycles
+     - 4 ``pclk`` cycles and at least 6 ``clk`` cycles
      - APB slave alone, register file kept
 
 No order is required. Either reset may come alone, in mid-traffic, or
@@ -240,11 +240,14 @@ pin less that latency. In the functional mode ``scan_en`` and ``test_mode``
 must be held low, and the scan inputs have only 100 ps, so the chip should
 hold them static.
 
-Every APB transfer that reaches the core has wait states. ``pready`` stays
-low until the core's acknowledge returns, about 2 ``pclk`` and 4 ``clk``
-cycles. The transfer crosses to ``clk`` by a four-phase request and
-acknowledge with two-flop synchronizers, and the address, write data, read
-data and error are held stable while the synchronized qualifier passes.
+Every APB transfer that reaches the core has wait states. At ``clk`` 943 ps
+and ``pclk`` 10 ns ``pready`` is high in the fourth access cycle when two or
+more idle cycles come before the setup phase, in the fifth after one idle
+cycle and in the sixth back to back, because a new request waits for the
+previous acknowledge to fall (interface description, APB timing). The transfer
+crosses to ``clk`` by a four-phase request and acknowledge with two-flop
+synchronizers, and the address, write data, read data and error are held
+stable while the synchronized qualifier passes.
 These crossings are bounded at 943 ps without clock latency and have no hold
 check, so the chip need not relate the phases of ``clk`` and ``pclk``.
 

@@ -163,9 +163,10 @@ Registers
 ---------
 
 APB transfers are 32 bits wide. Addresses are byte addresses and bits 1:0 are
-ignored. A transfer to an address not in the table completes with ``pslverr``
-and has no effect, and a read then returns zero. A write to a read-only
-register completes with ``pslverr`` and has no effect.
+ignored. Bits outside a register's fields read 0. A transfer to an address
+not in the table completes with ``pslverr`` and has no effect, and a read then
+returns zero. A write to a read-only register completes with ``pslverr`` and
+has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,7 @@ register completes with ``pslverr`` and has no effect.
      - ``SCAN_CONFIG``
      - RW
      - 0x00000306
-     - [3:0] threshold, [15:8] seed mask, other bits read 0
+     - [3:0] threshold, [15:8] seed mask
    * - 0x008
      - ``STATUS``
      - RO
@@ -232,6 +233,13 @@ value to a counter clears it and completes without error. When an increment
 and a clear meet in one cycle, the clear wins and that increment is lost.
 ``TRUNCATED_ROWS`` can grow by up to eight in one cycle.
 
+``EVENT_COUNT``, ``DROPPED_STUBS``, ``MERGED_EVENTS`` and ``DISCARDED_WORDS``
+count a word at the fourth ``clk`` edge after the edge at which the stub input
+samples it. ``TRUNCATED_ROWS`` and ``TABLE_OVERFLOWS`` count an event before
+its first record leaves, and ``TRACK_COUNT`` counts a record at the edge that
+puts it on ``track_out_data``. A read set up after an event's last record has
+left therefore returns every count of that event.
+
 Requests that meet
 ------------------
 
@@ -261,12 +269,44 @@ Requests that meet
 APB timing
 ----------
 
-Every transfer that reaches the core has wait states: ``pready`` stays low
-until the acknowledge has come back, about 2 ``pclk`` and 4 ``clk`` cycles.
-This includes transfers to unmapped addresses and writes to read-only
-registers, which the register file answers with an error. A transfer that the
-slave refuses because it sees the core in reset completes in its first access
-cycle.
+Every transfer that reaches the core has wait states, including transfers to
+unmapped addresses and writes to read-only registers, which the register file
+answers with an error. The request crosses two flops into ``clk``, the
+register file takes it at the next ``clk`` edge and answers at the edge after,
+the acknowledge crosses two flops back into ``pclk``, and ``pready`` is
+registered. The slave raises a new request only from idle, once it has seen
+the previous acknowledge fall through its synchronizer, so a transfer set up
+soon after another also waits for that return to zero.
+
+The table gives the access cycle in which ``pready`` is high, counting the
+cycle after the setup phase as the first. Idle cycles are those with ``psel``
+low between the previous transfer's completing cycle and the setup phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - idle cycles before the setup phase
+     - ``clk`` 943 ps, ``pclk`` 10 ns
+     - both clocks at 10 ns
+   * - 0 (back to back)
+     - 6
+     - 11
+   * - 1
+     - 5
+     - 10
+   * - 2
+     - 4
+     - 9
+   * - 3
+     - 4
+     - 8
+   * - 4 or more
+     - 4
+     - 7
+
+With both clocks at 10 ns each synchronizer can take one cycle more where the
+edges of the two clocks nearly meet. A transfer that the slave refuses because
+it sees the core in reset completes in its first access cycle.
 
 Resets
 ------
@@ -289,15 +329,35 @@ Resets
        reset, and a transfer that was waiting for the core is refused too and
        has no effect, now or after the reset.
    * - ``presetn``
-     - 4 ``pclk`` cycles
-     - Resets the APB slave alone. ``pready`` is low from the third ``pclk``
-       edge after ``presetn`` falls until the reset ends. A transfer
-       cut by it may or may not take effect in the register file, which keeps
-       its contents. After it ends the slave waits for the core's
-       acknowledge to fall before it starts the next transfer.
+     - 4 ``pclk`` cycles and at least 6 ``clk`` cycles
+     - Resets the APB slave alone. In the functional mode the reset reaches
+       the slave at the third ``pclk`` edge after ``presetn`` falls. At the
+       two edges before, the slave may still complete the transfer in
+       progress, with ``pready``, ``pslverr`` and ``prdata`` as for that
+       completion, even if the master has dropped ``psel``. ``pready`` is low
+       from the third edge until the reset ends. A transfer cut by it may or
+       may not take effect in the register file, which keeps its contents. A
+       transfer that the master holds through the reset is served after the
+       reset ends, and it may also have taken effect when it was cut. After
+       the reset the slave waits for the core's acknowledge to fall before it
+       starts the next transfer.
    * - both
      - both minimums
      - as each alone
+
+A reset may be asserted again at any time after it ends.
+
+The ``clk`` term of ``presetn``'s minimum covers a request that the reset
+cuts. The core can still raise its acknowledge up to three ``clk`` cycles after
+the request falls and holds it for one more. A slave that leaves reset while
+that acknowledge can still come takes it, with its data and error, as the
+answer to its next transfer, so the slave must stay in reset for longer than
+four ``clk`` cycles. This needs a term of its own when ``pclk`` is faster than
+``clk``. An asynchronous ``presetn`` can then lose up to one ``pclk`` period at
+its ends, less than one ``clk`` cycle, and one more ``clk`` cycle covers the
+flop delays where the edges of the two clocks nearly meet, which gives 6
+``clk`` cycles. With ``pclk`` at 10 ns the term is the longer one only with
+``clk`` slower than about 6.7 ns, as in test-mode capture with a slow ``clk``.
 
 The core reset is seen in the ``pclk`` domain through a synchronizer, so a
 transfer that starts within eight ``pclk`` cycles of ``rst_n`` rising may

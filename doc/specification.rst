@@ -300,9 +300,11 @@ A layer with no matching stub is left empty.
 Track records
 -------------
 
-Records leave on ``track_out_data`` with ``track_out_valid`` high, one per
-cycle, in table order: count descending, then row, slice and slot ascending. An event with tracks sends one record per track. An
-event with none sends one record with ``empty`` set and all track fields zero.
+An event's records leave on ``track_out_data`` with ``track_out_valid`` high
+in consecutive cycles, one per cycle, in table order: count descending, then
+row, slice and slot ascending. An event with tracks sends one record per
+track. An event with none sends one record with ``empty`` set and all track
+fields zero.
 The event's last record has ``last`` set and carries the event flags (bits 125
 to 122), which are zero in its other records. The tag and the stub count are in
 every record, the empty one included.
@@ -402,6 +404,11 @@ Clocks, resets and test
 transfer reaches the register file in ``clk`` through a four-phase request and
 acknowledge handshake, with two-flop synchronizers on the request and the
 acknowledge and the address and data held stable while the request is high.
+
+The function holds for ``clk`` from 943 ps to 10 ns with ``pclk`` at 10 ns, at
+any phase between the two. Outside reset either clock may stop and restart,
+provided it does so without a glitch. The design then resumes where it
+stopped, and a transfer that is waiting completes once both clocks run.
 
 Each reset is synchronized in its own domain by ``htf_reset_sync`` and is
 synchronous inside it. The flip-flops are ASAP7 scan flops without a reset
@@ -664,8 +671,8 @@ Minimum reset length and the crossing
        ``SCAN_CONFIG`` 0x306 and every counter its reset value
        (``DISCARDED_WORDS`` 1), and two events must match the model.
      - Covered.
-   * - ``presetn`` alone at its minimum (4 ``pclk`` cycles) from a random
-       start.
+   * - ``presetn`` alone at its minimum (4 ``pclk`` cycles at ``clk``
+       943 ps) from a random start.
      - ``test=core_reset`` in ``gatesim``
      - After the random inputs ``presetn`` is held for exactly 4 ``pclk``
        cycles, before the core has been reset. ``pready`` must be low after
@@ -1026,9 +1033,32 @@ Other reset and test rules
      - ``test=apb_reset``
      - The write set up in the first cycle after the reset must be served and
        hold.
-     - Partial. In every run the acknowledge had fallen before the slave left
-       reset. With a 943 ps ``clk`` and a 4-cycle ``presetn`` it always does,
-       so the wait is never exercised.
+     - Partial. Every run has ``clk`` at 943 ps, where the acknowledge of a
+       cut request has fallen within four ``clk`` cycles (3.8 ns), well
+       before the slave leaves a 4-cycle ``presetn``. No run therefore makes
+       the slave wait after an APB reset, and none holds ``presetn`` at its
+       ``clk`` term, which sets the length only with ``clk`` slower than about
+       6.7 ns.
+   * - At the two ``pclk`` edges before ``presetn`` reaches the slave, the
+       slave may still complete the transfer in progress, even if the master
+       has dropped ``psel`` (interface description, Resets).
+     - ``test=apb_reset``
+     - A write that completes before the reset reaches the slave must hold.
+     - Partial. The bench's master keeps ``psel`` up to the edge at which the
+       slave is reset, so such a completion is an ordinary one. No run drops
+       ``psel`` earlier.
+   * - A transfer that the master holds through ``presetn`` is served after
+       the reset ends (interface description, Resets).
+     - none
+     -
+     - Miss. The bench's master always drops its transfer at the edge at
+       which the slave is reset.
+   * - A reset may be asserted again at any time after it ends (interface
+       description, Resets).
+     - none
+     -
+     - Miss. In every run APB accesses or events come between two assertions
+       of the same reset.
    * - With ``test_mode`` high and ``scan_en`` low the design runs its normal
        function (Clocks, resets and test).
      - ``test=dense +seed=2 +test_mode=1``
