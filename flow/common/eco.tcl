@@ -298,7 +298,10 @@ proc router_markers {report} {
     if {[string match "violation type:*" $line]} {
       incr count
     } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-      foreach name $sources {
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          continue
+        }
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
           lappend nets $net
