@@ -126,6 +126,58 @@ proc split_detoured_nets {} {
   }
 }
 
+# ROUTER MARKERS
+# A marker that a route leaves has the wires of its signal nets taken out,
+# and the route runs again, for two rounds at most.
+proc router_markers {report} {
+  set block [ord::get_db_block]
+  set count 0
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $channel
+  return [list $count $nets]
+}
+
+proc reroute_marked_nets {markers nets} {
+  global summary report_dir route_log
+  for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+    set rerouted {}
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
+      }
+    }
+    if {![llength $rerouted]} {
+      puts $summary "marker round $round: no signal net to route again"
+      break
+    }
+    puts $summary "marker round $round: wires of [llength $rerouted] nets taken out ([join [lrange $rerouted 0 9] {, }])"
+    utl::teeFileBegin $route_log.$round
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+    utl::teeFileEnd
+    lassign [router_markers $report_dir/eco_route_drc.rpt] markers nets
+    puts $summary "marker round $round: $markers router markers"
+  }
+  return $markers
+}
+
 proc write_eco_checks {suffix} {
   global report_dir
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_$suffix.txt
@@ -146,10 +198,33 @@ write_eco_checks before
 set summary [open $report_dir/eco_summary.txt w]
 puts $summary "routed, extracted, before the ECO: $before"
 
-if {![llength $misses]} {
+lassign [router_markers $report_dir/detail_route_drc.rpt] route_markers route_marked_nets
+if {![llength $misses] && !$route_markers} {
   puts $summary "nothing over its limit: no edit"
   close $summary
   write_db $build_dir/10_eco.odb
+  return
+}
+
+# MARKERS OF THE LEVEL'S ROUTE
+# With nothing over its limit, only the nets of the detailed route's
+# markers are routed again.
+if {![llength $misses]} {
+  puts $summary "nothing over its limit: no edit; the detailed route left $route_markers router markers"
+  set_thread_count $::env(ROUTE_THREADS)
+  set route_log $report_dir/eco_route.log
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  set markers [reroute_marked_nets $route_markers $route_marked_nets]
+  write_db $build_dir/10_eco.odb
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/10_eco.spef
+  read_routed_spef $build_dir/10_eco.spef
+  set after [eco_figures]
+  write_eco_checks after
+  puts $summary "routed, extracted, after the ECO: $after"
+  close $summary
   return
 }
 puts $summary "over: [join $misses {, }]"
@@ -285,55 +360,9 @@ for {set attempt 1} {1} {incr attempt} {
     puts $summary "route attempt $attempt stopped at $pin_name (DRT-1231): [$net getName] unrouted"
   }
 }
-# ROUTER MARKERS
-# A marker that the route leaves has the wires of its signal nets taken out,
-# and the route runs again, for two rounds at most.
-proc router_markers {report} {
-  set block [ord::get_db_block]
-  set count 0
-  set nets {}
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      incr count
-    } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {![regexp {^net:(.+)$} $source -> name]} {
-          continue
-        }
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
-          lappend nets $net
-        }
-      }
-    }
-  }
-  close $channel
-  return [list $count $nets]
-}
-
 lassign [router_markers $report_dir/eco_route_drc.rpt] markers marked_nets
 puts $summary "detailed route: $markers router markers"
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-  set rerouted {}
-  foreach net $marked_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted [$net getName]
-    }
-  }
-  if {![llength $rerouted]} {
-    puts $summary "marker round $round: no signal net to route again"
-    break
-  }
-  puts $summary "marker round $round: wires of [llength $rerouted] nets taken out ([join [lrange $rerouted 0 9] {, }])"
-  utl::teeFileBegin $route_log.$round
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-  utl::teeFileEnd
-  lassign [router_markers $report_dir/eco_route_drc.rpt] markers marked_nets
-  puts $summary "marker round $round: $markers router markers"
-}
+set markers [reroute_marked_nets $markers $marked_nets]
 write_db $build_dir/10_eco.odb
 
 # FIGURES AFTER THE EDIT
