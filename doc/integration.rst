@@ -369,10 +369,18 @@ The chip's repair should honour the limit at the block's inputs.
 The SDC files of the hand-off are the block's own constraints by mode,
 written as plain SDC. Their port budgets count from a register inside the
 block (``-reference_pin``), so the chip-level budgets are the ones stated
-under Port budgets and APB. In shift mode ``test_mode`` is 1, and OpenSTA
-passes no clock through an ICG cell whose ``SE`` is held at 1, so in
-OpenSTA the registers behind the clock gates are untimed in that mode. The
-project's flat timing holds the gates' ``SE`` pins at 0 for that reason.
+under Port budgets and APB. In shift mode ``test_mode`` is 1, which holds
+the ``SE`` pins of the partitions' clock gates at 1. Sign-off's shift-mode
+timing of the partition times the registers behind those gates: in r13 it
+has 17,202 setup endpoints in shift mode against 12,253 in functional mode,
+and all 4,949 ``SE`` pins among them. A plain OpenSTA or OpenROAD session
+that reads the same netlist and shift SDC, however, leaves 4,642 of those
+``SE`` pins, and the registers' other pins, without a check. The cause of
+the difference was not isolated, so a chip-level run should check that the
+registers behind the partitions' gates are timed in shift mode. The
+project's flat timing holds those ``SE`` pins at 0, which times them in
+either case. The top's gates take ``scan_en`` alone, which the shift SDC
+leaves free under its port budget.
 The partition's GDS holds its placement blockages on layer 31/0, a layer
 number that the kit's layer map does not use, which the kit's stream-out
 gives them.
