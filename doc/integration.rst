@@ -300,6 +300,15 @@ design's normal function. In capture the partitions' clock gates stay open
 through ``test_mode``, and the top's follow their enables. Both clocks shift
 at 100 MHz, so the longest chain takes 55.4 us to load.
 
+In shift mode ``scan_en`` is timed against ``clk`` under its port budget of
+0 to 5,000 ps, to the ``SE`` pins of every scan flop and of the top's clock
+gates. It runs through the top's buffer tree to the top's flops and the
+eight partitions, and then through each partition's own, which takes it
+1.6 ns at SS from the partition's pin to its farthest flop.
+The 52 flops of chain 8 run on ``pclk``, so their ``SE`` pins get only the
+crossing's bound and no hold check. The tester must therefore change
+``scan_en`` clear of the ``pclk`` edges as well as the ``clk`` edges.
+
 Power at the workload
 ---------------------
 

@@ -1,0 +1,133 @@
+r13: make signoff with scan_en timed in shift mode
+===================================================
+
+``make signoff THREADS=4 ROUTE_THREADS=8 RUN_NAME="run r13"`` ran on a
+fresh clone of commit bc14a5d with an empty build folder, beside the locked
+limits, from 15:39 (UTC). The release bars were not applied. The clone was
+moved forward twice while the run went on, each time by ``git pull`` before
+the stage that the change touches had started:
+
+- at 16:35, during the top's clock tree, to b30c874, which corrects how
+  the ECO stage reads the router's marker report (the nets are named
+  ``net:NAME``);
+- at 18:25, after the top's detailed route and before its ECO stage, to
+  c2e99a4, which lets the ECO stage route again the nets of markers that
+  the level's detailed route left. ``make`` was held (SIGSTOP) from 18:17
+  to 18:25 so that the top's ECO stage would not start on the older file.
+
+Both changes touch only ``flow/common/eco.tcl``. The content stamps redo
+the partition's ECO stage in the last step of ``make signoff``; run by hand
+on r13's partition database with each new file, that stage wrote a database
+byte for byte equal to r13's, so nothing after it changes. Every other
+file that the run reads is that of bc14a5d, and c2e99a4 is the commit whose
+``make signoff`` this record gives. Its ``signoff/pending`` still held two
+'tool:' rows for the partition's shift mode, which the run showed to be
+wrong (below); sign-off printed a note for each and judged nothing by them,
+and b08cd4d drops them.
+
+What changed for r13
+--------------------
+
+- Shift mode no longer holds ``scan_en`` by case analysis at either level,
+  so its paths to the ``SE`` pins are timed for setup and hold at 10 ns in
+  sign-off, in the flat run and in the hand-off SDC. Before, the enable was
+  held at 0 in functional mode and at 1 in shift mode, and timed in
+  neither. The partition takes ``scan_en`` at 6,000 ps in shift mode (the
+  top's 5,000 ps port budget and 1,000 ps for the top's tree).
+- The flat run holds at 0 only the clock gates' ``SE`` pins that the mode
+  holds at 1, and has a new shift-mode section on ``scan_en``.
+- The constraint checks of CI include a check that some mode times
+  ``scan_en``, seen to fail on a shift SDC that holds it.
+- The early partition model (``flow/top/slice_budget_lib.tcl``) is gone.
+- The ECO stage routes again the nets of any marker that a route leaves.
+
+Partition
+---------
+
+The partition's stages gave r12's database exactly (31,890 placed cells,
+the same figures). Detailed route 27 minutes beside CI, 0 router markers;
+the ECO stage found nothing over its limits. Sign-off passed 28 of its 29
+checks and failed the record:
+
+::
+
+    PASS  slack        36 of 36 items passed, 7807 s
+    PASS  constrained  19 of 19 items passed, 7986 s
+    PASS  sdc          20 of 20 items passed, 7986 s
+    PASS  drc          3 of 3 items passed, 11597 s
+    PASS  gatesim      24 of 24 items passed, 11688 s
+    PASS  mutants      2 of 2 items passed, 11966 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail exceptions: 3, recorded as 4 (within 0.02)
+            fail timed_endpoints: 29539, recorded as 24590 (within 492)
+    SIGNOFF FAIL htf_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both figures move with the change itself: the case analysis on ``scan_en``
+was one of the four exceptions, and with the enable free the shift mode
+times the ``SE`` pins and the functional ``D`` pins as well. They were
+renewed in ``runs/signoff.csv`` (e3bbb8b) by ``signoff run
+signoff/htf_slice.toml --only sdc,constrained,exceptions --record`` on r13's
+partition, and a run of ``--only sdc,constrained,exceptions,record`` then
+passed (record 4 of 4 items). A whole run with the renewed record has not
+been made. The figures should have been renewed before the run.
+
+Setup +29.8 ps at SS and hold +14.2 ps at FF are r12's paths. In shift
+mode sign-off now times every one of the partition's 4,949 ``SE`` pins from
+``scan_en`` for setup and hold. The worst are setup +2,291 ps at SS (to
+``u_scan.g_column[0].data[5]``) and hold +29.0 ps at FF (to ``rst_n_q``).
+The enable takes 1.6 ns at SS from the partition's pin to its farthest
+flop, through a string of 25 ``BUFx16f`` repeaters that ``repair_design``
+laid along the columns rather than a tree:
+
+::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_scan.g_column[0].data[5]$_DFF_P_
+                                  6.0000    6.3364 v input external delay
+         1    0.6385    0.0150    0.0014    6.3377 v scan_en (in)
+         1    0.5289    0.0104    0.0296    6.3673 v hold2772/Y (BUFx2_ASAP7_75t_R)
+        ...
+        27   32.3342    0.0373    0.0518    7.9184 v load_slew685/Y (BUFx16f_ASAP7_75t_R)
+                        0.0563    0.0147    7.9332 v u_scan.g_column[0].data[5]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                                           10.2244   data required time
+                                            2.2913   slack (MET)
+
+The registers behind the partition's clock gates
+------------------------------------------------
+
+The integration notes had said that OpenSTA passes no clock through an ICG
+cell whose ``SE`` is held at 1, so that in shift mode, where ``test_mode``
+holds the ``SE`` of every partition gate at 1, the registers behind them
+went untimed. bc14a5d listed that as two 'tool:' rows. r13's reports show
+that sign-off's shift-mode timing does time them: 17,202 setup endpoints
+in shift mode against 12,253 in functional mode, and the ``D``, ``SI`` and
+``SE`` pins of ``u_scan.g_column[5].data[44]``, a register behind
+``u_scan.g_column[5].u_gate``, at +9.73, +9.85 and +2.66 ns at SS. A plain
+``sta`` session on ``final.v``, and a plain ``openroad`` session on
+``final.odb``, with the same shift SDC, SPEF and libraries, leave 4,642 of
+the 4,949 ``SE`` pins without a check. The cause of the difference was not
+isolated. The rows are dropped, the flat run keeps holding those ``SE``
+pins at 0, and the integration notes ask a chip-level run to check that
+these registers are timed.
+
+Top
+---
+
+The top's stages up to the detailed route gave r12's database (26,493
+cells after global route; global route: setup +11.2 ps at SS, hold +14.9 ps
+at FF). Detailed route 95 minutes beside the partition's sign-off, 0
+router markers. The ECO stage found r12's slew item and routed the whole
+level again after its edit; that route left exactly x5's marker:
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net8064
+        bbox = (491.5440, 139.8770) - (491.5620, 139.8910) on Layer M3
+
+The stage's first marker round took out ``net8064``'s wires and ran the
+router again.
+
+The rest of the run (the round's result, the top's final stage, its
+sign-off, and the project's checks with the flat run) was still going when
+this record was first committed.

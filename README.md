@@ -17,12 +17,14 @@ Run r12 is `make signoff` with the release bars (`SIGNOFF_RELEASE=1`) on a
 clean checkout of commit a0c6b5a, beside the locked limits (record
 `runs/r12_signoff.rst`). The partition passed; the top failed sign-off on
 one pin's slew, 0.1 ps over the limit, and passed every other check. Every
-project check passed. The figures below are r12's unless the last column
-names another run.
+project check passed. Run r13 (`runs/r13_signoff.rst`) times `scan_en` in
+shift mode; its partition gave r12's figures, and the rows below that name
+r13 come from it. The other figures are r12's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r12 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r13 |
+| scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,291 ps (SS), hold +29.0 ps (FF) | r13 |
 | core clock, top | 943 ps | setup +30.8 ps (SS), hold +7.9 ps (FF) in both modes, sign-off's timing at SS, TT and FF | r12 |
 | port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
 | slew | at most 320 ps on every pin | partition passes; **miss** at the top: `wire8436/A` 320.1 ps | r12 |
@@ -50,6 +52,28 @@ clean checkout at both levels with every project check passing since r10
 (commit 8630d71, which had neither the partition's scan order nor the
 hand-off steps).
 
+Run r13 (`make signoff` of c2e99a4 from a clean clone, record
+`runs/r13_signoff.rst`) is the first with `scan_en` timed in shift mode.
+Shift mode no longer holds the enable by case analysis at either level, so
+sign-off, the flat run and the hand-off SDC time its paths to the `SE` pins
+of every scan flop and of the top's clock gates against the 10 ns shift
+clocks at SS, TT and FF. Before, functional mode held it at 0 and shift
+mode at 1, and no mode timed it.
+
+- The partition passed 28 of its 29 checks, the enable's paths among them
+  (setup +2,291 ps at SS, hold +29.0 ps at FF, all 4,949 `SE` pins
+  checked). It failed the record check on the two figures that the change
+  moves: one exception fewer (the case analysis) and 29,539 timed
+  endpoints against 24,590. Both were renewed in `runs/signoff.csv`
+  (e3bbb8b) with `signoff run --only sdc,constrained,exceptions --record`,
+  and the record check then passed in a run of its own. No whole run has
+  been made with the renewed record.
+- The top's layout repeated r12's up to its ECO stage. The ECO stage's
+  route left x5's M3 spacing marker again, and its new marker round routed
+  that net again.
+  The top's ECO stage, its sign-off and the project's checks were still
+  running when this status was written; the record gives what had finished.
+
 In r12 (commit a0c6b5a) the partition gave SIGNOFF PASS with the release
 bars (29 checks, the lock and the record among them). The top passed 29
 checks, DRC, the record and the levels among them, and failed the
@@ -57,10 +81,7 @@ electrical check on one pin: `wire8436/A`, a repeater on the scan input
 `scan_in[1]`, at 320.1 ps of slew against 320 ps. Its net runs 136 um but
 carries 55 fF of routed wire, a detour that `repair_design` does not see,
 since it buffers by the Steiner estimate; the ECO stage reported the pin
-and left it. Every project check passed in the same run: flat timing in
-both modes, the budgets, the bus plan, scan shift, lockstep, targets, the
-four-state runs, the cell breakdown, the hand-off views and their
-read-back.
+and left it. Every project check passed in the same run.
 
 What r12 found and fixed:
 
@@ -76,6 +97,8 @@ What r12 found and fixed:
   sign-off's slack, electrical, parasitics, corners and clocks checks pass
   (setup +29.2 ps, hold +11.1 ps, `wire8436/A` at 242 ps), but its route
   left one router marker (M3 spacing to VSS), and DRC was not run on it.
+  From bc14a5d and c2e99a4 the ECO stage takes out the wires of the nets of
+  any marker that a route leaves and routes again, two rounds at most.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -126,10 +149,34 @@ Closed:
 
 Open:
 
-- The top's slew on `wire8436/A` (r12): the ECO stage's split passes
-  sign-off's timing checks in x5, but no whole run has used it, and x5's
-  ECO route left one router marker. The ECO stage reports markers and does
-  not repair them.
+- The top's slew on `wire8436/A` (r12): the ECO stage's split and its
+  marker round ran in r13. Whether the round cleared the marker, and the top's sign-off in
+  r13, are in the record once the run has finished.
+- The record (`runs/signoff.csv`) was renewed for the partition's
+  exceptions and timed endpoints after r13; the top's two figures move in
+  the same way. No whole run has been made
+  with the renewed record, so neither level has a SIGNOFF PASS with the
+  scan enable timed.
+- The partition's `scan_en` runs from its pin through a string of 25
+  `BUFx16f` repeaters laid by `repair_design`, 1.6 ns at SS to the
+  farthest flop. It meets the 10 ns shift clock with 2.3 ns to spare, but
+  a tree would be shorter.
+- Chain 8's 52 flops run on `pclk`, and `scan_en` is timed against `clk`,
+  so their `SE` pins get only the crossing's 10 ns bound and no hold check.
+  The integration notes ask the tester to change `scan_en` clear of both
+  clocks' edges.
+- Sign-off's shift-mode timing of the partition times the registers behind
+  its clock gates, whose `SE` `test_mode` holds at 1, but a plain OpenSTA
+  or OpenROAD session with the same netlist and SDC leaves 4,642 of the
+  4,949 `SE` pins without a check. The cause was not isolated; the flat run
+  holds those `SE` pins at 0 so as not to depend on it.
+- The interface's APB wait, `presetn`'s `clk` term and the eight behaviours
+  added to the documents were derived from the RTL and checked in
+  simulations that are not committed. No committed run uses a `clk` period
+  other than 943 ps, holds `presetn` at its `clk` term, holds a transfer
+  through `presetn` or asserts a reset again at once; the specification's
+  coverage table lists these as partial or missed. Five `clk` cycles
+  sufficed in those zero-delay simulations, and the sixth is margin.
 - Release 1.0: a clean `make signoff SIGNOFF_RELEASE=1` of one commit with
   every check passing at both levels, then the tag. The hand-off manifest
   names its commit as modified, because the run's own generated tables
@@ -155,8 +202,9 @@ Open:
 - Reset and test coverage: the rows that stay partial or missed in the
   specification's table, each with its reason.
 - The ECO stage routes the whole level again after any edit (64 minutes
-  for the top on 8 threads in r12), since the router's incremental mode
-  stopped on pins that had lost their access points.
+  for the top on 8 threads in r12, about 95 in r13 beside other runs),
+  since the router's incremental mode stopped on pins that had lost their
+  access points.
 - The flat run measures the top's input budgets from a reference about
   50 ps later than the top's own sign-off does (r11), which narrows those
   inputs' window there.
