@@ -126,7 +126,17 @@ level again after its edit; that route left exactly x5's marker:
         bbox = (491.5440, 139.8770) - (491.5620, 139.8910) on Layer M3
 
 The stage's first marker round took out ``net8064``'s wires and ran the
-router again.
+router again (36 minutes, 8 threads). The router began with 19 violations
+around the net and ended, after 64 iterations, on the same marker at the
+same place; the second round began at 20:48. The net lies far from the
+split (``net8435`` at 427.9, 64.4 um), and r12's ECO route of the same
+level without the split left no marker, so the marker probably follows from the
+changed order of the whole route, not from the new buffer's own wires. A
+round that routes the same net along the same guides gives the router the
+same problem again, so the rounds as written do not clear a marker against
+a supply shape. Taking out the neighbouring nets' wires as well, or
+routing the net globally again before the detailed route, would give the
+router room; neither has been tried.
 
 The rest of the run (the round's result, the top's final stage, its
 sign-off, and the project's checks with the flat run) was still going when

@@ -69,8 +69,11 @@ mode at 1, and no mode timed it.
   and the record check then passed in a run of its own. No whole run has
   been made with the renewed record.
 - The top's layout repeated r12's up to its ECO stage. The ECO stage's
-  route left x5's M3 spacing marker again, and its new marker round routed
-  that net again.
+  route left x5's M3 spacing marker again (`net8064` against VSS), and its
+  first marker round, which routed that net again along the same guides,
+  ended on the same marker; the second round was running when this was
+  written. Rounds of this kind do not clear a marker against a supply
+  shape, so the top is expected to fail DRC in r13.
   The top's ECO stage, its sign-off and the project's checks were still
   running when this status was written; the record gives what had finished.
 
@@ -149,9 +152,11 @@ Closed:
 
 Open:
 
-- The top's slew on `wire8436/A` (r12): the ECO stage's split and its
-  marker round ran in r13. Whether the round cleared the marker, and the top's sign-off in
-  r13, are in the record once the run has finished.
+- The top's slew on `wire8436/A` (r12): the ECO stage's split ran in r13,
+  and its whole-level route left x5's marker (`net8064` against VSS on M3),
+  which the marker rounds do not clear. Next: take out the wires of the
+  marker's neighbours too, or route the net globally again, in the rounds.
+  The top's sign-off of r13 had not finished when this was written.
 - The record (`runs/signoff.csv`) was renewed for the partition's
   exceptions and timed endpoints after r13; the top's two figures move in
   the same way. No whole run has been made
