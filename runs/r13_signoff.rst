@@ -137,7 +137,68 @@ same problem again, so the rounds as written do not clear a marker against
 a supply shape. Taking out the neighbouring nets' wires as well, or
 routing the net globally again before the detailed route, would give the
 router room; neither has been tried.
+The second round ended on the same marker. The stage's summary:
 
-The rest of the run (the round's result, the top's final stage, its
-sign-off, and the project's checks with the flat run) was still going when
-this record was first committed.
+::
+
+    routed, extracted, before the ECO: {SS setup} 28.8 {SS hold} 17.9 {FF setup} 303.7 {FF hold} 9.5 slew 1 capacitance 0 fanout 0
+    over: slew
+    edit: 3 cells added or resized
+    6 nets changed and routed globally again; wires of 27254 nets taken out
+    detailed route: 1 router markers
+    marker round 1: wires of 1 nets taken out (net8064)
+    marker round 1: 1 router markers
+    marker round 2: wires of 1 nets taken out (net8064)
+    marker round 2: 1 router markers
+    routed, extracted, after the ECO: {SS setup} 28.4 {SS hold} 20.0 {FF setup} 308.8 {FF hold} 11.1 slew 0 capacitance 0 fanout 0
+
+The ECO stage took 187 minutes in all (whole-level route 95, rounds 36
+and 47). The final top has 26,496 cells.
+
+The top's sign-off
+------------------
+
+``make``'s last step runs the top's sign-off beside the project's checks
+under ``-j2``. At 21:40 the checks' own make held both job slots and the
+top's sign-off had not started, so the run was stopped and the two were
+started by hand in the same clone: ``signoff run signoff/htf_top.toml
+--out build/signoff/htf_top -j 8`` and ``make -k signoff-checks THREADS=4
+RUN_NAME="run r13"``.
+
+The top fails setup in shift mode at SS:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 98 s
+            fail setup/shift/SS: -1.2339 ns (at least 0), scan_en to u_slice0/scan_en; 93 of 15197 endpoints miss, by 18.21 ns in all
+
+The enable enters at 5,000 ps after the mean clock arrival and reaches
+``u_slice0/scan_en`` 4.66 ns later, through a string of about 40 ``BUFx5``
+and ``BUFx6f`` repeaters (``place8105`` to ``place8019``, 40 to 60 loads
+each) that repair laid at placement:
+
+::
+
+                                  5.0000    5.6490 ^ input external delay
+         1    3.4190    0.0233    0.0083    5.6572 ^ scan_en (in)
+         1    2.8590    0.0273    0.0375    5.6948 ^ hold8758/Y (BUFx2_ASAP7_75t_R)
+        45   54.3928    0.1831    0.1435    6.0738 ^ place8105/Y (BUFx5_ASAP7_75t_R)
+        ...
+        33   40.4735    0.1437    0.1503   10.2733 ^ place8019/Y (BUFx5_ASAP7_75t_R)
+                        0.1832    0.0415   10.3148 ^ u_slice0/scan_en (htf_slice)
+                                 -1.2081    9.0809   library setup time
+                                           -1.2339   slack (VIOLATED)
+
+The 93 endpoints are the ``scan_en`` pins of partitions 0 to 3 (-1,234 to
+-779 ps) and the ``SE`` pins of top flops on the same branch (52 candidate
+station registers, 37 of the stub input); partitions 4 to 7 pass with
++319 to +892 ps. TT and FF pass. The flow reads the functional SDC with a
+setup false path on ``scan_en`` ("left to the shift mode"), so neither
+placement nor repair ever saw the enable's delay, and nothing timed it
+until this run. The miss is listed in ``signoff/pending``. The fix is to
+time the enable's setup in the flow against its shift budget (for example
+a maximum delay from ``scan_en`` in place of the false path), so that
+repair builds a tree.
+
+The rest of the top's sign-off and the project's checks were still running
+when this record was committed.

@@ -25,6 +25,7 @@ r13 come from it. The other figures are r12's.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r13 |
 | scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,291 ps (SS), hold +29.0 ps (FF) | r13 |
+| scan enable in shift mode (10 ns), top | setup and hold slack not negative | **miss**: setup -1,234 ps at SS on 93 endpoints (`u_slice0/scan_en` and the west branch), the top's enable net strung through about 40 repeaters (4.66 ns); FF and TT pass | r13 |
 | core clock, top | 943 ps | setup +30.8 ps (SS), hold +7.9 ps (FF) in both modes, sign-off's timing at SS, TT and FF | r12 |
 | port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
 | slew | at most 320 ps on every pin | partition passes; **miss** at the top: `wire8436/A` 320.1 ps | r12 |
@@ -71,9 +72,18 @@ mode at 1, and no mode timed it.
 - The top's layout repeated r12's up to its ECO stage. The ECO stage's
   route left x5's M3 spacing marker again (`net8064` against VSS), and its
   first marker round, which routed that net again along the same guides,
-  ended on the same marker; the second round was running when this was
-  written. Rounds of this kind do not clear a marker against a supply
-  shape, so the top is expected to fail DRC in r13.
+  ended on the same marker, and so did the second. Rounds of this kind do
+  not clear a marker against a supply shape.
+- The make run was stopped at 21:40, when its last step had not yet
+  started the top's sign-off, and the top's sign-off and the project's
+  checks were started by hand in the same clone. The top's sign-off fails
+  setup in shift mode at SS by 1,234 ps on 93 endpoints: `scan_en` reaches
+  `u_slice0/scan_en` 4.66 ns after the pin through a string of about 40
+  `BUFx5` repeaters that placement repair laid, since the flow puts a setup
+  false path on the enable and nothing timed it before. This is listed in
+  `signoff/pending`; the fix is to time the enable's setup in the flow
+  against its shift budget so that repair builds a tree. The rest of the
+  top's sign-off had not finished when this was written.
   The top's ECO stage, its sign-off and the project's checks were still
   running when this status was written; the record gives what had finished.
 
@@ -157,6 +167,8 @@ Open:
   which the marker rounds do not clear. Next: take out the wires of the
   marker's neighbours too, or route the net globally again, in the rounds.
   The top's sign-off of r13 had not finished when this was written.
+- The top's `scan_en` tree (see Status): shift-mode setup at SS misses by
+  1,234 ps in r13, listed in `signoff/pending`.
 - The record (`runs/signoff.csv`) was renewed for the partition's
   exceptions and timed endpoints after r13; the top's two figures move in
   the same way. No whole run has been made
