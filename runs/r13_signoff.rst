@@ -200,5 +200,34 @@ time the enable's setup in the flow against its shift budget (for example
 a maximum delay from ``scan_en`` in place of the false path), so that
 repair builds a tree.
 
+Flat timing
+-----------
+
+The flat run of both levels' routed netlists, each copy by its path:
+
+::
+
+    func SS: setup WNS 28.4 ps, TNS 0.0 ps, hold WNS 21.8 ps, TNS 0.0 ps              PASS
+    func FF: setup WNS 291.7 ps, TNS 0.0 ps, hold WNS 10.1 ps, TNS 0.0 ps             PASS
+    shift SS: setup WNS -1376.1 ps, TNS -10208822.5 ps, hold WNS 21.8 ps, TNS 0.0 ps    FAIL: negative slack
+    shift FF: setup WNS 1438.8 ps, TNS 0.0 ps, hold WNS 10.1 ps, TNS 0.0 ps           PASS
+
+Its new scan enable section, shift mode:
+
+::
+
+    SS: SE pins with setup and hold checks: 44359 of 44411 (424 clock gates held, left out)
+        insertion delay from the port: earliest 224.0 ps, latest 6260.7 ps
+        SE pins on pclk with the crossing's bound and no hold check: 52
+    FF: SE pins with setup and hold checks: 44359 of 44411 (424 clock gates held, left out)
+        insertion delay from the port: earliest 117.9 ps, latest 3472.4 ps
+        SE pins on pclk with the crossing's bound and no hold check: 52
+
+The shift-mode miss at SS is the top's miss above carried into the
+partitions: every ``SE`` pin of partitions 0 to 3 lies behind the top's
+string of repeaters and the partition's own, hence the large total. Before
+r13 the flat run held ``scan_en`` in shift mode and timed none of these
+paths.
+
 The rest of the top's sign-off and the project's checks were still running
 when this record was committed.

@@ -30,6 +30,7 @@ r13 come from it. The other figures are r12's.
 | port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
 | slew | at most 320 ps on every pin | partition passes; **miss** at the top: `wire8436/A` 320.1 ps | r12 |
 | flat timing across both levels | no negative slack | func setup +29.8 ps (SS), hold +7.9 ps (FF); shift hold +7.9 ps (FF) | r12 |
+| flat timing, shift mode with `scan_en` timed | no negative slack | **miss** at SS: setup -1,376 ps (the enable's string of repeaters); FF passes (setup +1,439 ps, hold +10.1 ps); `scan_en` reaches the `SE` pins 224 to 6,261 ps after the port at SS | r13 |
 | partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.9 ps (vote word hold) | r12 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r12 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r12 |
