@@ -229,5 +229,28 @@ string of repeaters and the partition's own, hence the large total. Before
 r13 the flat run held ``scan_en`` in shift mode and timed none of these
 paths.
 
-The rest of the top's sign-off and the project's checks were still running
-when this record was committed.
+Partition budgets
+-----------------
+
+The budget check of all eight copies fails on ``scan_en`` in shift mode
+alone: the top side of the enable takes 7,560 to 9,687 ps after the mean
+clock arrival against the partition's 6,000 ps budget (least margin
+-3,687 ps, ``u_slice0``). Every copy is over, partitions 4 to 7 as well,
+although the top's sign-off passes those four, because their own string of
+repeaters is shorter than the budget allows for. The check's bad case
+still fails as expected. The regenerated budget table is not committed.
+
+Other project checks
+--------------------
+
+The bus plan and its bad case, and scan shift through the partition (4
+chains, 4,949 flops), the top (9 chains, 4,747 flops) and the assembled top
+(9 chains, 44,339 flops) passed. The rest of the top's sign-off and of the
+project's checks were still running when this record was committed.
+
+CI
+--
+
+``.ci/run`` with an empty HOME passed on dd3272c in 91 minutes beside the
+runs above. Later commits change documents, the record and
+``signoff/pending``.

@@ -32,6 +32,7 @@ r13 come from it. The other figures are r12's.
 | flat timing across both levels | no negative slack | func setup +29.8 ps (SS), hold +7.9 ps (FF); shift hold +7.9 ps (FF) | r12 |
 | flat timing, shift mode with `scan_en` timed | no negative slack | **miss** at SS: setup -1,376 ps (the enable's string of repeaters); FF passes (setup +1,439 ps, hold +10.1 ps); `scan_en` reaches the `SE` pins 224 to 6,261 ps after the port at SS | r13 |
 | partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.9 ps (vote word hold) | r12 |
+| partition port budgets, shift mode with `scan_en` timed | every copy within the partition's budget | **miss**: `scan_en` 7,560 to 9,687 ps on the top's side against 6,000 ps in all eight copies; every other port fits | r13 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r12 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r12 |
 | partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,890 placed, 16 SRAMs | r12 |
@@ -169,7 +170,9 @@ Open:
   marker's neighbours too, or route the net globally again, in the rounds.
   The top's sign-off of r13 had not finished when this was written.
 - The top's `scan_en` tree (see Status): shift-mode setup at SS misses by
-  1,234 ps in r13, listed in `signoff/pending`.
+  1,234 ps in r13's sign-off and 1,376 ps in its flat run, and the enable
+  is over the partition's 6,000 ps budget in all eight copies (7,560 to
+  9,687 ps); listed in `signoff/pending`.
 - The record (`runs/signoff.csv`) was renewed for the partition's
   exceptions and timed endpoints after r13; the top's two figures move in
   the same way. No whole run has been made
