@@ -172,6 +172,14 @@ The top fails setup in shift mode at SS:
     FAIL  slack        35 of 36 items passed, 98 s
             fail setup/shift/SS: -1.2339 ns (at least 0), scan_en to u_slice0/scan_en; 93 of 15197 endpoints miss, by 18.21 ns in all
 
+Its other timing items pass: functional setup +28.4 ps at SS and hold
++11.1 ps at FF, shift hold +11.1 ps at FF, and the enable's hold into the
+top's 4,775 ``SE`` pins from ``scan_en`` at FF at +60.1 ps at least. The
+electrical check passes (13 of 13 items), so the split of the ECO stage
+cleared r12's slew item on ``wire8436/A``; clocks, corners, parasitics,
+sdc, constrained, exceptions, lvs, equiv, structure and crossings pass as
+well.
+
 The enable enters at 5,000 ps after the mean clock arrival and reaches
 ``u_slice0/scan_en`` 4.66 ns later, through a string of about 40 ``BUFx5``
 and ``BUFx6f`` repeaters (``place8105`` to ``place8019``, 40 to 60 loads

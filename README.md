@@ -26,9 +26,9 @@ r13 come from it. The other figures are r12's.
 | core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r13 |
 | scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,291 ps (SS), hold +29.0 ps (FF) | r13 |
 | scan enable in shift mode (10 ns), top | setup and hold slack not negative | **miss**: setup -1,234 ps at SS on 93 endpoints (`u_slice0/scan_en` and the west branch), the top's enable net strung through about 40 repeaters (4.66 ns); FF and TT pass | r13 |
-| core clock, top | 943 ps | setup +30.8 ps (SS), hold +7.9 ps (FF) in both modes, sign-off's timing at SS, TT and FF | r12 |
+| core clock, top | 943 ps | setup +28.4 ps (SS), hold +11.1 ps (FF), sign-off's timing at SS, TT and FF | r13 |
 | port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
-| slew | at most 320 ps on every pin | partition passes; **miss** at the top: `wire8436/A` 320.1 ps | r12 |
+| slew | at most 320 ps on every pin | both levels pass (r12's top missed on `wire8436/A` at 320.1 ps; the ECO stage's split cleared it) | r13 |
 | flat timing across both levels | no negative slack | func setup +29.8 ps (SS), hold +7.9 ps (FF); shift hold +7.9 ps (FF) | r12 |
 | flat timing, shift mode with `scan_en` timed | no negative slack | **miss** at SS: setup -1,376 ps (the enable's string of repeaters); FF passes (setup +1,439 ps, hold +10.1 ps); `scan_en` reaches the `SE` pins 224 to 6,261 ps after the port at SS | r13 |
 | partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.9 ps (vote word hold) | r12 |
