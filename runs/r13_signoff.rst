@@ -251,10 +251,27 @@ still fails as expected. The regenerated budget table is not committed.
 Other project checks
 --------------------
 
-The bus plan and its bad case, and scan shift through the partition (4
+The bus plan and its bad case, scan shift through the partition (4
 chains, 4,949 flops), the top (9 chains, 4,747 flops) and the assembled top
-(9 chains, 44,339 flops) passed. The rest of the top's sign-off and of the
-project's checks were still running when this record was committed.
+(9 chains, 44,339 flops) with its bad cases, and lockstep of the eight
+partitions passed. The hand-off views were being built and read back when
+the session ended (the SDC files of both levels and modes had read back
+unchanged).
+
+Not finished
+------------
+
+The session ended at 23:21 with the top's sign-off and the project's
+checks still running. At 22:55 the top's sign-off had given 17 results:
+PASS for lock, size, structure, design, parasitics, electrical, corners,
+equiv, placement, crossings, constrained, clocks, exceptions, sdc, lvs and
+grid, and FAIL for slack (shift setup at SS, above). Its DRC, routing,
+power, IR, bench, coverage, mutants, gatesim, rtl, levels, goals and record
+checks had not reported. Expected from what is known: DRC fails on the ECO
+stage's marker, levels fails because the partition's whole run failed on
+its record, and the record fails on the top's exceptions and timed
+endpoints, which move as the partition's did. The targets, four-state,
+cell breakdown and read-back checks had not run either.
 
 CI
 --

@@ -84,8 +84,9 @@ mode at 1, and no mode timed it.
   `BUFx5` repeaters that placement repair laid, since the flow puts a setup
   false path on the enable and nothing timed it before. This is listed in
   `signoff/pending`; the fix is to time the enable's setup in the flow
-  against its shift budget so that repair builds a tree. The rest of the
-  top's sign-off had not finished when this was written.
+  against its shift budget so that repair builds a tree. The session
+  ended before the top's DRC, levels, record, power and function checks
+  reported (`runs/r13_signoff.rst` lists what had).
   The top's ECO stage, its sign-off and the project's checks were still
   running when this status was written; the record gives what had finished.
 
@@ -168,7 +169,7 @@ Open:
   and its whole-level route left x5's marker (`net8064` against VSS on M3),
   which the marker rounds do not clear. Next: take out the wires of the
   marker's neighbours too, or route the net globally again, in the rounds.
-  The top's sign-off of r13 had not finished when this was written.
+  The top's DRC in r13 did not report before the session ended.
 - The top's `scan_en` tree (see Status): shift-mode setup at SS misses by
   1,234 ps in r13's sign-off and 1,376 ps in its flat run, and the enable
   is over the partition's 6,000 ps budget in all eight copies (7,560 to
