@@ -87,8 +87,6 @@ mode at 1, and no mode timed it.
   against its shift budget so that repair builds a tree. The session
   ended before the top's DRC, levels, record, power and function checks
   reported (`runs/r13_signoff.rst` lists what had).
-  The top's ECO stage, its sign-off and the project's checks were still
-  running when this status was written; the record gives what had finished.
 
 In r12 (commit a0c6b5a) the partition gave SIGNOFF PASS with the release
 bars (29 checks, the lock and the record among them). The top passed 29
