@@ -38,7 +38,9 @@ if {$partitions} {
   }
 }
 set ::clock_tree_built 1
-read_flow_sdc constraints/${design}_func.sdc scan_en
+# Clock arrivals alone are read here, so the enable's bound is left out.
+read_sdc constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
 foreach name $corners {
   read_spef -corner $name $build_dir/final.spef
 }

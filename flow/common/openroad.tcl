@@ -63,12 +63,14 @@ proc set_kit_dont_use {} {
 # The flow times scan shift together with the functional paths. The scan
 # enable is left free, so that repair buffers its tree and the chains and the
 # enable get hold repair, which sign-off checks in shift mode. The enable
-# switches only between shift cycles of 10 ns, so its setup is left to the
-# shift mode, which times it against that period.
-proc read_flow_sdc {sdc scan_enable} {
+# switches only between shift cycles of 10 ns, where the shift mode times its
+# setup against its port budget; in the flow a maximum delay from the port
+# stands for that budget (each level's configuration derives it), so that
+# repair builds the enable's tree to it and not a chain of repeaters.
+proc read_flow_sdc {sdc scan_enable scan_enable_max_delay} {
   read_sdc $sdc
   unset_case_analysis [get_ports $scan_enable]
-  set_false_path -setup -from [get_ports $scan_enable]
+  set_max_delay $scan_enable_max_delay -from [get_ports $scan_enable]
 }
 
 # INPUT SLEW LIMIT OF A VIEW

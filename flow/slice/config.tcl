@@ -42,6 +42,13 @@ set place_density 0.60
 # SCAN
 set scan_chain_count 4
 set scan_enable_port scan_en
+# The shift mode gives scan_en 10,000 - 6,000 = 4,000 ps from its arrival
+# at the port to the SE pins, less the setup and the uncertainty (the
+# partition's shift constraints, SCAN ENABLE). The functional constraints,
+# which the flow reads, have it arrive 250 ps after the edge, and the flow
+# subtracts setup and uncertainty itself; 500 ps are kept for the gap
+# between the flow's estimates and sign-off. The bound counts from the edge.
+set scan_enable_max_delay [expr {250 + 4000 - 500}]
 # On the built tree the chains are reordered leaf by leaf. The next leaf is
 # taken by distance, and each ps by which it is clocked later than the
 # current one at the hold corner counts as this much wire (um).

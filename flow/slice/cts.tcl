@@ -5,7 +5,7 @@ set report_dir $build_dir/reports
 
 read_db $build_dir/placed.odb
 read_kit_libs $repair_corners [list $column_macro]
-read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port $scan_enable_max_delay
 set_kit_rc
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -41,7 +41,7 @@ report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.txt
 # Hanging the registers themselves on the upper net (commit 85c9f3d) met the
 # port skew but left their clock slew at 118 ps against 60.
 set ::clock_tree_built 1
-read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port $scan_enable_max_delay
 estimate_parasitics -placement
 set block [ord::get_db_block]
 proc clock_driver {net} {
@@ -114,7 +114,7 @@ estimate_parasitics -placement
 # The SDC is read again with the tree built, so that the port delays count
 # from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port $scan_enable_max_delay
 
 # SCAN CHAINS BY CLOCK LEAF
 # The chains were stitched by place before the tree existed, so half of

@@ -11,7 +11,7 @@ set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc read_level_sdc {} {
-  read_flow_sdc constraints/htf_slice_func.sdc $::scan_enable_port
+  read_flow_sdc constraints/htf_slice_func.sdc $::scan_enable_port $::scan_enable_max_delay
 }
 
 source flow/common/eco.tcl

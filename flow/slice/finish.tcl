@@ -33,7 +33,7 @@ read_spef $build_dir/final.spef
 # FINAL TIMING
 # Read after the parasitics, as sign-off reads it, for the port budgets' clock arrival
 set ::clock_tree_built 1
-read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port $scan_enable_max_delay
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report_dir/final_setup.txt

@@ -6,7 +6,7 @@ set report_dir $build_dir/reports
 read_db $build_dir/7_cts.odb
 read_kit_libs $repair_corners [list $column_macro]
 set ::clock_tree_built 1
-read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port $scan_enable_max_delay
 set_kit_rc
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

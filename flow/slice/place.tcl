@@ -6,7 +6,7 @@ file mkdir $report_dir
 
 read_db $build_dir/5_scan_stitch.odb
 read_kit_libs SS [list $column_macro]
-read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port
+read_flow_sdc constraints/htf_slice_func.sdc $scan_enable_port $scan_enable_max_delay
 set_kit_rc
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

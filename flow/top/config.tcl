@@ -45,6 +45,35 @@ proc read_slice_libs {corners} {
   }
 }
 
+# SCAN ENABLE BOUND
+# The partition's shift constraints take scan_en 1,000 ps after the top's
+# port budget (5,000 ps), which leaves the top's tree to the partitions
+# 1,000 ps (the partition's shift constraints, SCAN ENABLE). The functional
+# constraints, which the flow reads, have the enable arrive 100 ps after the
+# edge, and a path to a partition ends in its timing view, which subtracts the
+# pin's setup and the partition's earliest clock tree delay from the
+# required time. The bound adds these and the uncertainty back, so that at
+# ideal clocks the tree gets its 1,000 ps; the top's own SE pins, with a
+# setup of tens of ps, get more, well within the shift mode's 5,000 ps.
+set scan_enable_tree_ps 1000
+proc scan_enable_max_delay {} {
+  set lib [string map [list %CORNER% SS] $::env(SLICE_LIB)]
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("scan_en")} $text]
+  set end [string first {pin(} $text [expr {$start + 1}]]
+  set pin [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set pattern {timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  if {$start < 0 || ![regexp $pattern $pin -> rise fall]} {
+    error "$lib gives no setup for scan_en"
+  }
+  if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tree]} {
+    error "$lib gives no min_clock_tree_path"
+  }
+  return [expr {100 + $::scan_enable_tree_ps + 28 + max($rise, $fall) + $tree}]
+}
+
 # The flow leaves the test controls free, so that repair buffers the scan
 # enable to every flop and the shift paths are timed too. The sign-off
 # modes hold them by case analysis.
@@ -57,7 +86,7 @@ proc read_slice_libs {corners} {
 # the clock latency, which the arrival now holds, in place of func mode's
 # bound without it; so hold repair covers them too.
 proc read_top_sdc {} {
-  read_flow_sdc constraints/htf_top_func.sdc $::scan_enable_port
+  read_flow_sdc constraints/htf_top_func.sdc $::scan_enable_port [scan_enable_max_delay]
   unset_case_analysis [get_ports $::test_mode_port]
   set resets [get_ports {rst_n presetn}]
   unset_path_exceptions -from $resets
