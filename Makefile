@@ -208,11 +208,14 @@ SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad partition-budgets partition-bu
 SIGNOFF_READBACK_CHECKS := handoff-check handoff-check-bad
 
 .PHONY: signoff signoff-checks cell-breakdown cell-breakdown-bad
+# The top's sign-off runs beside the checks, outside their two job slots.
 signoff:
 	$(MAKE) slice-gds slice-views
 	status=0; \
 	$(MAKE) -k -j2 top-gds slice-signoff || status=1; \
-	$(MAKE) -k -j2 top-signoff signoff-checks || status=1; \
+	$(MAKE) top-signoff & top=$$!; \
+	$(MAKE) -k -j2 signoff-checks || status=1; \
+	wait $$top || status=1; \
 	exit $$status
 
 signoff-checks:
