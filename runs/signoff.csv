@@ -18,13 +18,13 @@ htf_top,bench_latency_cycles,776
 htf_top,cell_area_um2,3989.31
 htf_top,core_area_um2,202685
 htf_top,die_area_um2,204800
-htf_top,excepted_endpoints,184
-htf_top,exceptions,16
+htf_top,excepted_endpoints,288
+htf_top,exceptions,15
 htf_top,hold_slack_ns,0.010087
 htf_top,max_delays_ns,10.943
 htf_top,period_ns,0.943
 htf_top,power_mw,658.075
 htf_top,setup_slack_ns,0.029099
 htf_top,synth_cells,21166
-htf_top,timed_endpoints,21062
+htf_top,timed_endpoints,25889
 htf_top,wire_length_um,329853
