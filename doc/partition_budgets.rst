@@ -55,7 +55,10 @@ Budgets
 ``scan_en`` reaches the top's port up to 5,000 ps after the edge in shift
 mode and then runs through the top's buffer tree to all eight copies, so the
 partition takes it 1,000 ps later than its other inputs and keeps 3,972 ps
-for its own tree. The functional mode holds it by case analysis. ``test_mode``
+for its own tree. The functional mode holds it by case analysis. The flow,
+which reads the functional constraints, frees it and bounds its paths by a
+maximum delay derived from these two budgets at each level, so that repair
+builds the enable's trees to them. ``test_mode``
 is held by case analysis in both modes and ``slice_id`` is tied at the top,
 so neither has a path to budget.
 
