@@ -6,10 +6,10 @@ htf_slice,core_area_um2,16096
 htf_slice,die_area_um2,16658.5
 htf_slice,excepted_endpoints,0
 htf_slice,exceptions,3
-htf_slice,hold_slack_ns,0.014243
+htf_slice,hold_slack_ns,0.01421
 htf_slice,period_ns,0.943
 htf_slice,power_mw,76.0247
-htf_slice,setup_slack_ns,0.029783
+htf_slice,setup_slack_ns,0.00918
 htf_slice,synth_cells,25803
 htf_slice,timed_endpoints,29539
 htf_slice,wire_length_um,226321
