@@ -304,12 +304,13 @@ In shift mode ``scan_en`` is timed against ``clk`` under its port budget of
 0 to 5,000 ps, to the ``SE`` pins of every scan flop and of the top's clock
 gates. It runs through the top's buffer tree to the top's flops and the
 eight partitions, and then through each partition's own, which takes it
-1.6 ns at SS from the partition's pin to its farthest flop. In the flat
-run of r13 it reaches the ``SE`` pins 224 to 6,261 ps after the port at SS
-and 118 to 3,472 ps at FF. The top's share is a string of repeaters rather
-than a tree, and at SS the latest arrivals miss the shift clock's setup by
-up to 1.4 ns, so r13 does not meet the 5,000 ps input budget for
-``scan_en`` (an open item of the block).
+1.6 ns at SS from the partition's pin to its farthest flop. The top's
+tree is built to reach each partition within 1,000 ps of the port; on
+run r14's routed top (before its ECO stage, in a timing session of its own)
+it takes 735 ps at SS, with the worst setup slack of the enable at
++2,680.6 ps. The insertion delay to every ``SE`` pin, earliest and
+latest, comes from the flat run, which has not yet been run on r14's
+layout.
 The 52 flops of chain 8 run on ``pclk``, so their ``SE`` pins get only the
 crossing's bound and no hold check. The tester must therefore change
 ``scan_en`` clear of the ``pclk`` edges as well as the ``clk`` edges.

@@ -13,19 +13,22 @@ output-link block in the notch.
 
 ## Targets and results
 
-Run r12 is `make signoff` with the release bars (`SIGNOFF_RELEASE=1`) on a
-clean checkout of commit a0c6b5a, beside the locked limits (record
-`runs/r12_signoff.rst`). The partition passed; the top failed sign-off on
-one pin's slew, 0.1 ps over the limit, and passed every other check. Every
-project check passed. Run r13 (`runs/r13_signoff.rst`) times `scan_en` in
-shift mode; its partition gave r12's figures, and the rows below that name
-r13 come from it. The other figures are r12's.
+Run r14 (record `runs/r14_signoff.rst`) is `make signoff` on a clean clone of
+commit af5e41e, beside the locked limits, the first with the flow timing
+`scan_en` against its shift budgets. Its partition passed every check but
+the record, which had kept r13's setup slack (renewed since, 37629fc). The
+top's sign-off of r14 had not reported when this was written; the top's
+rows that name r14 come from a timing session of its own on the routed top
+and are marked so. Rows that name r13 (`runs/r13_signoff.rst`) or r12
+(`runs/r12_signoff.rst`, `make signoff` of a0c6b5a with the release bars:
+the partition passed, the top failed one slew item by 0.1 ps) come from
+those runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +29.8 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r13 |
-| scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,291 ps (SS), hold +29.0 ps (FF) | r13 |
-| scan enable in shift mode (10 ns), top | setup and hold slack not negative | **miss**: setup -1,234 ps at SS on 93 endpoints (`u_slice0/scan_en` and the west branch), the top's enable net strung through about 40 repeaters (4.66 ns); FF and TT pass | r13 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +9.2 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r14 |
+| scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,319 ps (SS), hold +30.4 ps (FF) | r14 |
+| scan enable in shift mode (10 ns), top | setup and hold slack not negative | not yet from sign-off. A timing session of its own on the routed top before the ECO stage: setup +2,680.6 ps at SS, the enable at the partitions 735 ps after the port (r13's sign-off: -1,234 ps through a string of about 40 repeaters) | r14 (own session) |
 | core clock, top | 943 ps | setup +28.4 ps (SS), hold +11.1 ps (FF), sign-off's timing at SS, TT and FF | r13 |
 | port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
 | slew | at most 320 ps on every pin | both levels pass (r12's top missed on `wire8436/A` at 320.1 ps; the ECO stage's split cleared it) | r13 |
@@ -35,7 +38,7 @@ r13 come from it. The other figures are r12's.
 | partition port budgets, shift mode with `scan_en` timed | every copy within the partition's budget | **miss**: `scan_en` 7,560 to 9,687 ps on the top's side against 6,000 ps in all eight copies; every other port fits | r13 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r12 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r12 |
-| partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,890 placed, 16 SRAMs | r12 |
+| partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,929 placed, 16 SRAMs | r14 |
 | top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 26,495 placed, 6 SRAMs (r11: 25,684) | r12 |
 | whole design | about 281,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 281,615 placed, 134 SRAMs | r12 |
 | die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r12 |
@@ -55,64 +58,33 @@ clean checkout at both levels with every project check passing since r10
 (commit 8630d71, which had neither the partition's scan order nor the
 hand-off steps).
 
-Run r13 (`make signoff` of c2e99a4 from a clean clone, record
-`runs/r13_signoff.rst`) is the first with `scan_en` timed in shift mode.
-Shift mode no longer holds the enable by case analysis at either level, so
-sign-off, the flat run and the hand-off SDC time its paths to the `SE` pins
-of every scan flop and of the top's clock gates against the 10 ns shift
-clocks at SS, TT and FF. Before, functional mode held it at 0 and shift
-mode at 1, and no mode timed it.
+Sign-off, the flat run and the hand-off SDC time `scan_en` in shift mode
+against the 10 ns shift clocks at SS, TT and FF, at both levels; functional
+mode holds it at 0. The flow frees the enable and bounds its paths by a
+maximum delay derived from the shift budgets (the partition's tree 3,750 ps
+from the edge; the top's 1,000 ps to each partition's pin), so that repair
+builds its trees to them. Before, the flow put a setup false path on it,
+and r13's top strung it through about 40 repeaters (4.66 ns).
 
-- The partition passed 28 of its 29 checks, the enable's paths among them
-  (setup +2,291 ps at SS, hold +29.0 ps at FF, all 4,949 `SE` pins
-  checked). It failed the record check on the two figures that the change
-  moves: one exception fewer (the case analysis) and 29,539 timed
-  endpoints against 24,590. Both were renewed in `runs/signoff.csv`
-  (e3bbb8b) with `signoff run --only sdc,constrained,exceptions --record`,
-  and the record check then passed in a run of its own. No whole run has
-  been made with the renewed record.
-- The top's layout repeated r12's up to its ECO stage. The ECO stage's
-  route left x5's M3 spacing marker again (`net8064` against VSS), and its
-  first marker round, which routed that net again along the same guides,
-  ended on the same marker, and so did the second. Rounds of this kind do
-  not clear a marker against a supply shape.
-- The make run was stopped at 21:40, when its last step had not yet
-  started the top's sign-off, and the top's sign-off and the project's
-  checks were started by hand in the same clone. The top's sign-off fails
-  setup in shift mode at SS by 1,234 ps on 93 endpoints: `scan_en` reaches
-  `u_slice0/scan_en` 4.66 ns after the pin through a string of about 40
-  `BUFx5` repeaters that placement repair laid, since the flow puts a setup
-  false path on the enable and nothing timed it before. This is listed in
-  `signoff/pending`; the fix is to time the enable's setup in the flow
-  against its shift budget so that repair builds a tree. The session
-  ended before the top's DRC, levels, record, power and function checks
-  reported (`runs/r13_signoff.rst` lists what had).
+Run r14 (`make signoff` of af5e41e from a clean clone, record
+`runs/r14_signoff.rst`) is the first built with that bound:
 
-In r12 (commit a0c6b5a) the partition gave SIGNOFF PASS with the release
-bars (29 checks, the lock and the record among them). The top passed 29
-checks, DRC, the record and the levels among them, and failed the
-electrical check on one pin: `wire8436/A`, a repeater on the scan input
-`scan_in[1]`, at 320.1 ps of slew against 320 ps. Its net runs 136 um but
-carries 55 fF of routed wire, a detour that `repair_design` does not see,
-since it buffers by the Steiner estimate; the ECO stage reported the pin
-and left it. Every project check passed in the same run.
-
-What r12 found and fixed:
-
-- The partition's timing view gave its inputs no slew limit, so neither
-  the top's repair nor its sign-off judged the slew into a partition, and
-  r11's top drove four partition scan inputs at 351 to 421 ps. From
-  a0c6b5a both timing views give every input `max_transition` of 320 ps;
-  in r12 the top buffered those nets and the flat run lists no partition
-  pin.
-- From 937ddbd and da8ce37 the ECO stage puts a buffer halfway between
-  driver and load on each load within its 5% slew margin of the limit after
-  `repair_design`. Run x5 took that ECO stage over r12's routed top:
-  sign-off's slack, electrical, parasitics, corners and clocks checks pass
-  (setup +29.2 ps, hold +11.1 ps, `wire8436/A` at 242 ps), but its route
-  left one router marker (M3 spacing to VSS), and DRC was not run on it.
-  From bc14a5d and c2e99a4 the ECO stage takes out the wires of the nets of
-  any marker that a route leaves and routes again, two rounds at most.
+- The partition passed 28 of its 29 checks. It failed the record on its
+  setup slack alone: +9.2 ps at SS against r13's +29.8 ps, outside the
+  record's 18.9 ps; the new bound changed its placement a little. The
+  record's slack figures were renewed from r14 (37629fc), and a run of
+  `--only slack,record` then passed. In shift mode all 4,949 `SE` pins are
+  timed from `scan_en` and pass (setup +2,319 ps at SS, hold +30.4 ps at
+  FF).
+- The top's placement met the enable's bound, and the routed top's shift
+  timing in a session of its own (not sign-off) gives `scan_en` +2,680.6 ps
+  at SS, 735 ps from the port to the partitions. Its detailed route left 0
+  markers; the ECO stage found three hold misses (worst -12.2 ps on
+  `rst_n` at SS) and three slew items, and was routing the whole level
+  again when this was written. The top's sign-off, the flat run, the
+  partition budgets and the other project checks of r14 had not reported.
+  Because the partition's whole run failed on its record, the top's levels
+  check of r14 will fail too.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -163,24 +135,26 @@ Closed:
 
 Open:
 
-- The top's slew on `wire8436/A` (r12): the ECO stage's split ran in r13,
-  and its whole-level route left x5's marker (`net8064` against VSS on M3),
-  which the marker rounds do not clear. Next: take out the wires of the
-  marker's neighbours too, or route the net globally again, in the rounds.
-  The top's DRC in r13 did not report before the session ended.
-- The top's `scan_en` tree (see Status): shift-mode setup at SS misses by
-  1,234 ps in r13's sign-off and 1,376 ps in its flat run, and the enable
-  is over the partition's 6,000 ps budget in all eight copies (7,560 to
-  9,687 ps); listed in `signoff/pending`.
-- The record (`runs/signoff.csv`) was renewed for the partition's
-  exceptions and timed endpoints after r13; the top's two figures move in
-  the same way. No whole run has been made
-  with the renewed record, so neither level has a SIGNOFF PASS with the
-  scan enable timed.
-- The partition's `scan_en` runs from its pin through a string of 25
-  `BUFx16f` repeaters laid by `repair_design`, 1.6 ns at SS to the
-  farthest flop. It meets the 10 ns shift clock with 2.3 ns to spare, but
-  a tree would be shorter.
+- The top's sign-off of r14, its DRC after the ECO stage's whole-level
+  route, the flat run and the partition budgets with the new enable tree,
+  and a whole run in which both levels pass with the renewed record. The
+  top's `scan_en` setup miss of r13 stays in `signoff/pending` until the
+  top's sign-off reports on r14.
+- The ECO stage's marker rounds route a marked net again along the same
+  guides, which did not clear r13's marker against a supply shape (M3
+  spacing, `net8064` against VSS). Taking out the wires of the nets on the
+  cells within 2 um of the marker as well (181 nets, tried on r13's top)
+  left 975 violations after the router's first pass, and was stopped; the
+  rounds stay as they were.
+- The record (`runs/signoff.csv`): the top's exceptions, timed endpoints
+  and excepted endpoints were renewed from r13's top (dba2c14), the
+  partition's slack from r14 (37629fc). No whole run has yet passed its
+  record with them.
+- The partition's `scan_en` runs from its pin through a string of
+  repeaters laid by `repair_design`, 1.59 ns at SS to the farthest flop in
+  r14. It meets the 10 ns shift clock with 2.3 ns to spare and the flow's
+  bound by about 1.9 ns, so repair does not shorten it; a tree would be
+  shorter.
 - Chain 8's 52 flops run on `pclk`, and `scan_en` is timed against `clk`,
   so their `SE` pins get only the crossing's 10 ns bound and no hold check.
   The integration notes ask the tester to change `scan_en` clear of both
@@ -222,9 +196,11 @@ Open:
 - Reset and test coverage: the rows that stay partial or missed in the
   specification's table, each with its reason.
 - The ECO stage routes the whole level again after any edit (64 minutes
-  for the top on 8 threads in r12, about 95 in r13 beside other runs),
-  since the router's incremental mode stopped on pins that had lost their
-  access points.
+  for the top on 8 threads in r12, about 95 in r13 and about 110 in r14
+  beside other runs), since the router's incremental mode stops on pins
+  that have lost their access points. Routing only the changed nets again
+  over r13's routed top stopped twice on such pins (DRT-1231) and stood at
+  711 violations after two passes, so it was not taken up.
 - The flat run measures the top's input budgets from a reference about
   50 ps later than the top's own sign-off does (r11), which narrows those
   inputs' window there.
