@@ -82,10 +82,25 @@ top 1,000 ps.
 The ECO stage found three hold misses on the extracted wires (at SS
 ``rst_n`` into ``u_reset_sync_core.sync_stage1`` -12.2 ps and
 ``stub_in_data[63]`` into ``u_stub_in.in_end`` -4.0 ps, at FF
-``u_precompute.stage2_word[2]`` into ``launch_word[2]`` -2.0 ps) and three
-pins over the slew limit on nets near (420.5, 59.4) um, which it split.
-Hold repair, aiming 10 ps past the limit, added 16 buffers for 15
-endpoints, and the stage routed the whole level again.
+``u_precompute.stage2_word[2]`` into ``launch_word[2]`` -2.0 ps; the
+stage's FF figure, over all paths, is -5.5 ps). ``repair_design`` found
+three pins within its 5% slew margin on nets near (420.5, 59.4) um, which
+the stage split; hold repair, aiming 10 ps past the limit, added 16
+buffers for 15 endpoints. The stage then routed the whole level again
+(about 110 minutes beside the partition's sign-off and CI, 0 router
+markers):
+
+::
+
+    routed, extracted, before the ECO: {SS setup} 33.1 {SS hold} -12.2 {FF setup} 331.2 {FF hold} -5.5 slew 0 capacitance 0 fanout 0
+    over: SS hold, FF hold
+    edit: 19 cells added or resized
+    38 nets changed and routed globally again; wires of 27029 nets taken out
+    detailed route: 0 router markers
+    routed, extracted, after the ECO: {SS setup} 35.6 {SS hold} 22.4 {FF setup} 330.4 {FF hold} 10.4 slew 0 capacitance 0 fanout 0
+
+The ECO stage took 131 minutes in all; the top's GDS was written at 06:03
+and its sign-off and the project's checks started then.
 
 x14: trials on r13's databases
 ------------------------------

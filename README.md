@@ -79,10 +79,12 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
 - The top's placement met the enable's bound, and the routed top's shift
   timing in a session of its own (not sign-off) gives `scan_en` +2,680.6 ps
   at SS, 735 ps from the port to the partitions. Its detailed route left 0
-  markers; the ECO stage found three hold misses (worst -12.2 ps on
-  `rst_n` at SS) and three slew items, and was routing the whole level
-  again when this was written. The top's sign-off, the flat run, the
-  partition budgets and the other project checks of r14 had not reported.
+  markers; the ECO stage mended three hold misses (worst -12.2 ps on
+  `rst_n` at SS), routed the whole level again with 0 markers, and ended
+  at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
+  extracted wires. The top's sign-off, the flat run, the partition budgets
+  and the other project checks of r14 started at 06:03 (UTC) and had not
+  reported when this was written.
   Because the partition's whole run failed on its record, the top's levels
   check of r14 will fail too.
 
