@@ -102,6 +102,60 @@ markers):
 The ECO stage took 131 minutes in all; the top's GDS was written at 06:03
 and its sign-off and the project's checks started then.
 
+The top's sign-off
+------------------
+
+``make``'s last step started the top's sign-off and the project's checks
+together at 06:03. Results as they stood at 06:25:
+
+::
+
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  crossings    11 of 11 items passed, 151 s
+    PASS  parasitics   3 of 3 items passed, 235 s
+    PASS  grid         7 of 7 items passed, 237 s
+    PASS  corners      11 of 11 items passed, 276 s
+    PASS  electrical   13 of 13 items passed, 277 s
+    FAIL  slack        36 of 37 items passed, 287 s
+            fail pending/setup/shift/SS: nothing fails under the pending row htf_top:slack:setup/shift/SS: remove the row
+    PASS  lvs          7 of 7 items passed, 489 s
+
+Every timing item passes. The one that fails is the ``signoff/pending`` row
+that listed r13's shift-mode miss: with nothing failing under it, sign-off
+fails the row itself. The row was removed (a15f0ee).
+
+Worst slacks in sign-off's timing reports (``sta.tsv`` of each mode and
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func, SS
+     - +35.7 (``u_merge.alive[3]`` to ``u_merge.rank[50]``)
+     - +21.0 (``stub_in_data[47]`` to ``u_stub_in.in_phi[9]``)
+   * - func, FF
+     - +328.9
+     - +10.4 (``u_readback.match_pair_index[5]`` to ``index_value[6]``)
+   * - shift, SS
+     - +2,679.0 (``scan_en`` to ``u_slice2/scan_en``)
+     - +21.0
+   * - shift, FF
+     - +3,590.5 (``scan_en`` to ``u_slice2/scan_en``)
+     - +10.4
+
+In shift mode 4,827 setup endpoints are timed from ``scan_en`` at each
+corner: the ``SE`` pins of the top's flops and clock gates and the eight
+partitions' ``scan_en`` pins (setup +2,679 to +3,147 ps at SS, partitions
+2, 1, 0 and 3 worst). The enable's worst hold is +93.9 ps at SS and
++35.2 ps at FF (``u_merge.truncated_rows_inc[0]``).
+
 x14: trials on r13's databases
 ------------------------------
 

@@ -16,10 +16,11 @@ output-link block in the notch.
 Run r14 (record `runs/r14_signoff.rst`) is `make signoff` on a clean clone of
 commit af5e41e, beside the locked limits, the first with the flow timing
 `scan_en` against its shift budgets. Its partition passed every check but
-the record, which had kept r13's setup slack (renewed since, 37629fc). The
-top's sign-off of r14 had not reported when this was written; the top's
-rows that name r14 come from a timing session of its own on the routed top
-and are marked so. Rows that name r13 (`runs/r13_signoff.rst`) or r12
+the record, which had kept r13's setup slack (renewed since, 37629fc).
+The top's sign-off of r14 passes every timing and electrical item, the
+enable's among them, and failed its slack check on a `signoff/pending` row
+that no longer had a miss under it (emptied since, a15f0ee); its other
+checks were still running when this was written. Rows that name r13 (`runs/r13_signoff.rst`) or r12
 (`runs/r12_signoff.rst`, `make signoff` of a0c6b5a with the release bars:
 the partition passed, the top failed one slew item by 0.1 ps) come from
 those runs.
@@ -28,10 +29,10 @@ those runs.
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +9.2 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r14 |
 | scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,319 ps (SS), hold +30.4 ps (FF) | r14 |
-| scan enable in shift mode (10 ns), top | setup and hold slack not negative | not yet from sign-off. A timing session of its own on the routed top before the ECO stage: setup +2,680.6 ps at SS, the enable at the partitions 735 ps after the port (r13's sign-off: -1,234 ps through a string of about 40 repeaters) | r14 (own session) |
-| core clock, top | 943 ps | setup +28.4 ps (SS), hold +11.1 ps (FF), sign-off's timing at SS, TT and FF | r13 |
+| scan enable in shift mode (10 ns), top | setup and hold slack not negative | 4,827 endpoints timed from `scan_en`, the eight partitions' pins among them: setup +2,679 ps (SS, `u_slice2/scan_en`, which the enable reaches about 735 ps after the port), hold +35.2 ps (FF); r13 missed setup by 1,234 ps through a string of repeaters | r14 |
+| core clock, top | 943 ps | setup +35.7 ps (SS), hold +10.4 ps (FF), sign-off's timing in both modes at SS, TT and FF | r14 |
 | port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
-| slew | at most 320 ps on every pin | both levels pass (r12's top missed on `wire8436/A` at 320.1 ps; the ECO stage's split cleared it) | r13 |
+| slew | at most 320 ps on every pin | both levels pass | r14 |
 | flat timing across both levels | no negative slack | func setup +29.8 ps (SS), hold +7.9 ps (FF); shift hold +7.9 ps (FF) | r12 |
 | flat timing, shift mode with `scan_en` timed | no negative slack | **miss** at SS: setup -1,376 ps (the enable's string of repeaters); FF passes (setup +1,439 ps, hold +10.1 ps); `scan_en` reaches the `SE` pins 224 to 6,261 ps after the port at SS | r13 |
 | partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.9 ps (vote word hold) | r12 |
@@ -76,15 +77,18 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
   `--only slack,record` then passed. In shift mode all 4,949 `SE` pins are
   timed from `scan_en` and pass (setup +2,319 ps at SS, hold +30.4 ps at
   FF).
-- The top's placement met the enable's bound, and the routed top's shift
-  timing in a session of its own (not sign-off) gives `scan_en` +2,680.6 ps
-  at SS, 735 ps from the port to the partitions. Its detailed route left 0
+- The top's placement met the enable's bound. In the top's sign-off the
+  enable passes setup by 2,679 ps at SS (to `u_slice2/scan_en`) and hold
+  by 35.2 ps at FF, on 4,827 endpoints; functional setup +35.7 ps at SS,
+  hold +10.4 ps at FF; the electrical check passes. The slack check
+  failed on the `signoff/pending` row of r13's miss, since nothing failed
+  under it any more; the row is gone (a15f0ee). Its detailed route left 0
   markers; the ECO stage mended three hold misses (worst -12.2 ps on
   `rst_n` at SS), routed the whole level again with 0 markers, and ended
   at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
-  extracted wires. The top's sign-off, the flat run, the partition budgets
-  and the other project checks of r14 started at 06:03 (UTC) and had not
-  reported when this was written.
+  extracted wires. The top's other sign-off checks, the flat run, the
+  partition budgets and the other project checks of r14 started at 06:03
+  (UTC) and had not all reported when this was written.
   Because the partition's whole run failed on its record, the top's levels
   check of r14 will fail too.
 
@@ -137,11 +141,10 @@ Closed:
 
 Open:
 
-- The top's sign-off of r14, its DRC after the ECO stage's whole-level
-  route, the flat run and the partition budgets with the new enable tree,
-  and a whole run in which both levels pass with the renewed record. The
-  top's `scan_en` setup miss of r13 stays in `signoff/pending` until the
-  top's sign-off reports on r14.
+- The rest of r14's top sign-off (DRC after the ECO stage's whole-level
+  route among it), the flat run and the partition budgets with the new
+  enable tree, and a whole run in which both levels pass with the renewed
+  record and the empty `signoff/pending`.
 - The ECO stage's marker rounds route a marked net again along the same
   guides, which did not clear r13's marker against a supply shape (M3
   spacing, `net8064` against VSS). Taking out the wires of the nets on the
