@@ -106,7 +106,7 @@ The top's sign-off
 ------------------
 
 ``make``'s last step started the top's sign-off and the project's checks
-together at 06:03. Results as they stood at 06:25:
+together at 06:03. Results as they stood at 06:20:
 
 ::
 
@@ -126,7 +126,9 @@ together at 06:03. Results as they stood at 06:25:
 
 Every timing item passes. The one that fails is the ``signoff/pending`` row
 that listed r13's shift-mode miss: with nothing failing under it, sign-off
-fails the row itself. The row was removed (a15f0ee).
+fails the row itself. The row was removed (a15f0ee), and ``signoff run
+signoff/htf_top.toml --only slack`` on r14's top with the empty file then
+passed (36 of 36 items).
 
 Worst slacks in sign-off's timing reports (``sta.tsv`` of each mode and
 corner):

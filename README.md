@@ -82,7 +82,8 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
   by 35.2 ps at FF, on 4,827 endpoints; functional setup +35.7 ps at SS,
   hold +10.4 ps at FF; the electrical check passes. The slack check
   failed on the `signoff/pending` row of r13's miss, since nothing failed
-  under it any more; the row is gone (a15f0ee). Its detailed route left 0
+  under it any more; the row is gone (a15f0ee), and the slack check alone
+  then passed on r14's top. Its detailed route left 0
   markers; the ECO stage mended three hold misses (worst -12.2 ps on
   `rst_n` at SS), routed the whole level again with 0 markers, and ended
   at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
