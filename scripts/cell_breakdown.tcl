@@ -353,6 +353,7 @@ proc repair_kind {name} {
     {^place\d+$} { return "timing-driven placement repair" }
     {^(load_slew|max_cap|max_length|fanout|wire|load)\d+$} { return "slew, capacitance, fanout and wire repair" }
     {^(rebuffer|split|clone|gate_clone)\d+$} { return "setup repair" }
+    {^eco_split\d+$} { return "the ECO stage's split of a detoured net" }
   }
   return ""
 }
