@@ -64,7 +64,7 @@ Hops
 ----
 
 The table below is generated from the routed top by ``make bus-plan``
-(``scripts/bus_plan.tcl``), which fails when a station that the plan
+(``scripts/bus_plan.tcl``), here from run r14's, which fails when a station that the plan
 expects is missing from the layout. It was seen to fail on a layout without
 the hub station (``make bus-plan-bad``).
 

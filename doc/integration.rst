@@ -308,9 +308,10 @@ eight partitions, and then through each partition's own, which takes it
 tree is built to reach each partition within 1,000 ps of the port; on
 run r14's routed top (before its ECO stage, in a timing session of its own)
 it takes 735 ps at SS, with the worst setup slack of the enable at
-+2,680.6 ps. The insertion delay to every ``SE`` pin, earliest and
-latest, comes from the flat run, which has not yet been run on r14's
-layout.
++2,680.6 ps. In r14's flat run the enable reaches the ``SE`` pins 145.8
+to 2,355.2 ps after the port at SS and 77.9 to 1,414.9 ps at FF, and
+arrives at the partitions' pins 5,289 to 5,788 ps after the mean clock
+arrival at SS, within their 6,000 ps budget.
 The 52 flops of chain 8 run on ``pclk``, so their ``SE`` pins get only the
 crossing's bound and no hold check. The tester must therefore change
 ``scan_en`` clear of the ``pclk`` edges as well as the ``clk`` edges.

@@ -158,6 +158,59 @@ partitions' ``scan_en`` pins (setup +2,679 to +3,147 ps at SS, partitions
 2, 1, 0 and 3 worst). The enable's worst hold is +93.9 ps at SS and
 +35.2 ps at FF (``u_merge.truncated_rows_inc[0]``).
 
+Flat timing
+-----------
+
+The flat run of both levels' routed netlists, each copy by its path:
+
+::
+
+    func SS: setup WNS 9.2 ps, TNS 0.0 ps, hold WNS 32.0 ps, TNS 0.0 ps
+    func FF: setup WNS 307.8 ps, TNS 0.0 ps, hold WNS 10.4 ps, TNS 0.0 ps
+    shift SS: setup WNS 2538.1 ps, TNS 0.0 ps, hold WNS 32.0 ps, TNS 0.0 ps
+    shift FF: setup WNS 3507.7 ps, TNS 0.0 ps, hold WNS 10.4 ps, TNS 0.0 ps
+
+All four pass. The scan enable section, shift mode:
+
+::
+
+    SS: SE pins with setup and hold checks: 44359 of 44411 (424 clock gates held, left out)
+        insertion delay from the port: earliest 145.8 ps, latest 2355.2 ps
+        SE pins on pclk with the crossing's bound and no hold check: 52
+    FF: SE pins with setup and hold checks: 44359 of 44411 (424 clock gates held, left out)
+        insertion delay from the port: earliest 77.9 ps, latest 1414.9 ps
+        SE pins on pclk with the crossing's bound and no hold check: 52
+
+In r13 the latest arrival was 6,260.7 ps at SS and shift setup missed by
+1,376 ps.
+
+Partition budgets and the other project checks
+----------------------------------------------
+
+Every port of every copy fits its budget; least margin 6.7 ps (functional
+vote word hold; r12: 14.9 ps). ``scan_en`` reaches the eight copies 5,289
+to 5,788 ps after the mean clock arrival at SS, against 6,000 ps (least
+margin 212 ps); in r13 it took 7,560 to 9,687 ps. The bus plan (every
+station in the layout), scan shift through the partition (4 chains, 4,949
+flops), the top (9 chains, 4,747 flops) and the assembled top (9 chains,
+44,339 flops), lockstep of the eight partitions, the targets and the
+four-state runs passed, and each of their bad cases failed as expected.
+The budget and bus plan tables of r14 are committed.
+
+The cell breakdown failed on the top:
+
+::
+
+    Error: cell_breakdown.tcl, 439 instances in no class: 3
+    eco_split111826 (BUFx12f_ASAP7_75t_R, first in stage eco)
+
+The ECO stage's split buffers (named ``eco_split``) had no class, since no
+run before r14 had kept one in its final database through the breakdown.
+3109aa0 counts them as ECO repair cells; ``make cell-breakdown
+RUN_NAME="run r14"`` on r14's databases with that script then passed
+(31,929 partition and 26,303 top cells placed), and its table is
+committed.
+
 x14: trials on r13's databases
 ------------------------------
 

@@ -33,14 +33,14 @@ those runs.
 | core clock, top | 943 ps | setup +35.7 ps (SS), hold +10.4 ps (FF), sign-off's timing in both modes at SS, TT and FF | r14 |
 | port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
 | slew | at most 320 ps on every pin | both levels pass | r14 |
-| flat timing across both levels | no negative slack | func setup +29.8 ps (SS), hold +7.9 ps (FF); shift hold +7.9 ps (FF) | r12 |
-| flat timing, shift mode with `scan_en` timed | no negative slack | **miss** at SS: setup -1,376 ps (the enable's string of repeaters); FF passes (setup +1,439 ps, hold +10.1 ps); `scan_en` reaches the `SE` pins 224 to 6,261 ps after the port at SS | r13 |
-| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 14.9 ps (vote word hold) | r12 |
-| partition port budgets, shift mode with `scan_en` timed | every copy within the partition's budget | **miss**: `scan_en` 7,560 to 9,687 ps on the top's side against 6,000 ps in all eight copies; every other port fits | r13 |
+| flat timing across both levels | no negative slack | func setup +9.2 ps (SS), hold +10.4 ps (FF) | r14 |
+| flat timing, shift mode with `scan_en` timed | no negative slack | setup +2,538.1 ps (SS), +3,507.7 ps (FF); hold +32.0 ps (SS), +10.4 ps (FF); `scan_en` reaches the `SE` pins 145.8 to 2,355.2 ps after the port at SS (r13: up to 6,261 ps, setup -1,376 ps) | r14 |
+| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 6.7 ps (vote word hold) | r14 |
+| partition port budgets, shift mode with `scan_en` timed | every copy within the partition's budget | `scan_en` 5,289 to 5,788 ps on the top's side against 6,000 ps (least margin 212 ps); every other port fits (r13: 7,560 to 9,687 ps) | r14 |
 | event throughput (testbench workload) | at most 477 cycles per event | 477 | r12 |
 | latency, first stub to last record | at most 1431 cycles | 776 | r12 |
 | partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,929 placed, 16 SRAMs | r14 |
-| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 21,166 synthesized, 26,495 placed, 6 SRAMs (r11: 25,684) | r12 |
+| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 26,303 placed, 6 SRAMs | r14 |
 | whole design | about 281,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 281,615 placed, 134 SRAMs | r12 |
 | die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r12 |
 | partition utilization | 52% | 52.5% placed, 56.3% after the tree and repair | r12 |
@@ -87,9 +87,17 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
   markers; the ECO stage mended three hold misses (worst -12.2 ps on
   `rst_n` at SS), routed the whole level again with 0 markers, and ended
   at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
-  extracted wires. The top's other sign-off checks, the flat run, the
-  partition budgets and the other project checks of r14 started at 06:03
-  (UTC) and had not all reported when this was written.
+  extracted wires. The top's other sign-off checks were still running
+  when this was written.
+- The project's checks on r14 pass: flat timing in both modes at SS and
+  FF (shift setup +2,538.1 ps at SS, `scan_en` at the `SE` pins 145.8 to
+  2,355.2 ps after the port), the partition budgets in all eight copies
+  (`scan_en` within 212 ps of its 6,000 ps budget at worst, vote word hold
+  6.7 ps), the bus plan, scan shift at all three levels, lockstep, the
+  targets and the four-state runs, each with its bad cases. The cell
+  breakdown failed on the ECO stage's three split buffers, which it
+  classed nowhere; the script counts them as ECO repair since 3109aa0, and
+  the table was regenerated from r14 with it.
   Because the partition's whole run failed on its record, the top's levels
   check of r14 will fail too.
 
