@@ -151,9 +151,10 @@ Closed:
 Open:
 
 - The rest of r14's top sign-off (DRC after the ECO stage's whole-level
-  route among it), the flat run and the partition budgets with the new
-  enable tree, and a whole run in which both levels pass with the renewed
-  record and the empty `signoff/pending`.
+  route among it), and a whole run of one commit in which both levels pass
+  with the renewed record and the empty `signoff/pending`. r14's top will
+  fail its levels check, since the partition's whole run failed its
+  record.
 - The ECO stage's marker rounds route a marked net again along the same
   guides, which did not clear r13's marker against a supply shape (M3
   spacing, `net8064` against VSS). Taking out the wires of the nets on the
