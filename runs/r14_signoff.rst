@@ -123,8 +123,13 @@ together at 06:03. Results as they stood at 06:20:
     FAIL  slack        36 of 37 items passed, 287 s
             fail pending/setup/shift/SS: nothing fails under the pending row htf_top:slack:setup/shift/SS: remove the row
     PASS  lvs          7 of 7 items passed, 489 s
+    PASS  power        4 of 4 items passed, 4508 s
+    PASS  clocks       16 of 16 items passed, 4584 s
+    PASS  constrained  19 of 19 items passed, 4584 s
+    PASS  exceptions   3 of 3 items passed, 4584 s
+    PASS  sdc          21 of 21 items passed, 4584 s
 
-Every timing item passes. The one that fails is the ``signoff/pending`` row
+(the last five by 07:20). Every timing item passes. The one that fails is the ``signoff/pending`` row
 that listed r13's shift-mode miss: with nothing failing under it, sign-off
 fails the row itself. The row was removed (a15f0ee), and ``signoff run
 signoff/htf_top.toml --only slack`` on r14's top with the empty file then
