@@ -9,7 +9,7 @@ across slices and sends up to eight track records per event, each with one
 stub per layer attached. The top (`htf_top`) is an L of 640 x 320 um with the
 output-link block in the notch.
 
-![Top level of run r12 after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r12_top_final.png)
+![Top level of run r14 after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r14_top_final.png)
 
 ## Targets and results
 
