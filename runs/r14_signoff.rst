@@ -243,3 +243,11 @@ with uncommitted changes; none of them is part of r14.
   its first pass and 877 at 40% of the second; the trial was ended by the
   memory guard when r14's detailed route of the top started. The rounds
   stay as they were.
+
+CI
+--
+
+``.ci/run`` with an empty HOME passed on 0ddd17e in 117 minutes, at the
+lowest priority beside r14's sign-off. Later commits change the record,
+``signoff/pending`` (emptied), the cell breakdown's classes, documents and
+pictures.
