@@ -106,7 +106,7 @@ The top's sign-off
 ------------------
 
 ``make``'s last step started the top's sign-off and the project's checks
-together at 06:03. Results as they stood at 06:20:
+together at 06:03. Results as they stood at 07:50:
 
 ::
 
@@ -128,8 +128,13 @@ together at 06:03. Results as they stood at 06:20:
     PASS  constrained  19 of 19 items passed, 4584 s
     PASS  exceptions   3 of 3 items passed, 4584 s
     PASS  sdc          21 of 21 items passed, 4584 s
+    PASS  bench        16 of 16 items passed, 5890 s
+    PASS  ir           2 of 2 items passed, 6049 s
+    PASS  coverage     3 of 3 items passed, 6205 s
+    PASS  rtl          6 of 6 items passed, 6242 s
+    PASS  macros       11 of 11 items passed, 6250 s
 
-(the last five by 07:20). Every timing item passes. The one that fails is the ``signoff/pending`` row
+(power to sdc by 07:20, bench to macros by 07:50). Every timing item passes. The one that fails is the ``signoff/pending`` row
 that listed r13's shift-mode miss: with nothing failing under it, sign-off
 fails the row itself. The row was removed (a15f0ee), and ``signoff run
 signoff/htf_top.toml --only slack`` on r14's top with the empty file then
