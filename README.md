@@ -87,9 +87,9 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
   markers; the ECO stage mended three hold misses (worst -12.2 ps on
   `rst_n` at SS), routed the whole level again with 0 markers, and ended
   at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
-  extracted wires. By 07:50 (UTC) the top's sign-off had passed 22
+  extracted wires. By 08:05 (UTC) the top's sign-off had passed 24
   checks (lvs, grid, corners, parasitics, equiv, power, clocks, IR, bench,
-  coverage, rtl and macros among them); DRC, routing, mutants, gatesim,
+  coverage, rtl, macros, gatesim and routing among them); DRC, mutants,
   levels, goals and record had not reported when this was written.
 - The project's checks on r14 pass: flat timing in both modes at SS and
   FF (shift setup +2,538.1 ps at SS, `scan_en` at the `SE` pins 145.8 to
