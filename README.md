@@ -83,14 +83,16 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
   hold +10.4 ps at FF; the electrical check passes. The slack check
   failed on the `signoff/pending` row of r13's miss, since nothing failed
   under it any more; the row is gone (a15f0ee), and the slack check alone
-  then passed on r14's top. Its detailed route left 0
-  markers; the ECO stage mended three hold misses (worst -12.2 ps on
+  then passed on r14's top. Its detailed route left 0 markers; the ECO
+  stage mended three hold misses (worst -12.2 ps on
   `rst_n` at SS), routed the whole level again with 0 markers, and ended
   at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
   extracted wires. By 08:05 (UTC) the top's sign-off had passed 24
   checks (lvs, grid, corners, parasitics, equiv, power, clocks, IR, bench,
   coverage, rtl, macros, gatesim and routing among them); DRC, mutants,
   levels, goals and record had not reported when this was written.
+  Because the partition's whole run failed on its record, the top's levels
+  check of r14 will fail too.
 - The project's checks on r14 pass: flat timing in both modes at SS and
   FF (shift setup +2,538.1 ps at SS, `scan_en` at the `SE` pins 145.8 to
   2,355.2 ps after the port), the partition budgets in all eight copies
@@ -100,8 +102,6 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
   breakdown failed on the ECO stage's three split buffers, which it
   classed nowhere; the script counts them as ECO repair since 3109aa0, and
   the table was regenerated from r14 with it.
-  Because the partition's whole run failed on its record, the top's levels
-  check of r14 will fail too.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
