@@ -106,7 +106,7 @@ The top's sign-off
 ------------------
 
 ``make``'s last step started the top's sign-off and the project's checks
-together at 06:03. Results as they stood at 08:05:
+together at 06:03. Results as they stood at 08:15:
 
 ::
 
@@ -135,9 +135,10 @@ together at 06:03. Results as they stood at 08:05:
     PASS  macros       11 of 11 items passed, 6250 s
     PASS  gatesim      24 of 24 items passed, 6630 s
     PASS  routing      6 of 6 items passed, 6841 s
+    PASS  mutants      2 of 2 items passed, 7645 s
 
-(power to sdc by 07:20, bench to routing by 08:05). DRC, mutants, levels,
-goals and record had not reported at 08:05. Every timing item passes. The one that fails is the ``signoff/pending`` row
+(power to sdc by 07:20, bench to mutants by 08:15). DRC, levels, goals and
+record had not reported at 08:15. Every timing item passes. The one that fails is the ``signoff/pending`` row
 that listed r13's shift-mode miss: with nothing failing under it, sign-off
 fails the row itself. The row was removed (a15f0ee), and ``signoff run
 signoff/htf_top.toml --only slack`` on r14's top with the empty file then

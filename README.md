@@ -87,9 +87,9 @@ Run r14 (`make signoff` of af5e41e from a clean clone, record
   stage mended three hold misses (worst -12.2 ps on
   `rst_n` at SS), routed the whole level again with 0 markers, and ended
   at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
-  extracted wires. By 08:05 (UTC) the top's sign-off had passed 24
+  extracted wires. By 08:15 (UTC) the top's sign-off had passed 25
   checks (lvs, grid, corners, parasitics, equiv, power, clocks, IR, bench,
-  coverage, rtl, macros, gatesim and routing among them); DRC, mutants,
+  coverage, rtl, macros, gatesim, routing and mutants among them); DRC,
   levels, goals and record had not reported when this was written.
   Because the partition's whole run failed on its record, the top's levels
   check of r14 will fail too.
