@@ -208,14 +208,19 @@ SIGNOFF_OWN_CHECKS := flat-timing flat-timing-bad partition-budgets partition-bu
 SIGNOFF_READBACK_CHECKS := handoff-check handoff-check-bad
 
 .PHONY: signoff signoff-checks cell-breakdown cell-breakdown-bad
-# The top's sign-off runs beside the checks, outside their two job slots.
+# The partition's sign-off runs beside the top's build, and the project's
+# checks beside the partition's sign-off once the top is built. The top's
+# sign-off starts when the partition's has ended, since its levels check
+# reads the partition's verdict.
 signoff:
 	$(MAKE) slice-gds slice-views
 	status=0; \
-	$(MAKE) -k -j2 top-gds slice-signoff || status=1; \
-	$(MAKE) top-signoff & top=$$!; \
-	$(MAKE) -k -j2 signoff-checks || status=1; \
-	wait $$top || status=1; \
+	$(MAKE) slice-signoff & slice=$$!; \
+	$(MAKE) top-gds || status=1; \
+	$(MAKE) -k -j2 signoff-checks & checks=$$!; \
+	wait $$slice || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	wait $$checks || status=1; \
 	exit $$status
 
 signoff-checks:

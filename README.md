@@ -232,7 +232,7 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; the top's sign-off beside the project's own checks and the hand-off views below; about four hours on this machine with `THREADS=4 ROUTE_THREADS=8` in r12; in r14, beside CI and other runs, the top's GDS was ready after 5 h 20 min, and its sign-off runs after that; `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars against them |
+| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; once the top is built, the project's own checks and the hand-off views below beside the partition's sign-off; the top's sign-off when the partition's has ended, since its levels check reads the partition's verdict; about four hours on this machine with `THREADS=4 ROUTE_THREADS=8` in r12; in r14, beside CI and other runs, the top's GDS was ready after 5 h 20 min, and its sign-off runs after that; `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars against them |
 | `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
 | `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
 | `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
