@@ -391,9 +391,12 @@ timing of the partition times the registers behind those gates: in r13 it
 has 17,202 setup endpoints in shift mode against 12,253 in functional mode,
 and all 4,949 ``SE`` pins among them. A plain OpenSTA or OpenROAD session
 that reads the same netlist and shift SDC, however, leaves 4,642 of those
-``SE`` pins, and the registers' other pins, without a check. The cause of
-the difference was not isolated, so a chip-level run should check that the
-registers behind the partitions' gates are timed in shift mode. The
+``SE`` pins, and the registers' other pins, without a check: with a clock
+gate's ``SE`` held at 1 by case analysis, OpenSTA passes no clock through
+the gate (shown on one ``ICGx1_ASAP7_75t_R`` and one scan flop by the
+probe ``tests/probes/icg_test_enable.tcl``). A chip-level run should
+therefore check that the registers behind the partitions' gates are timed
+in shift mode. The
 project's flat timing holds those ``SE`` pins at 0, which times them in
 either case. The top's gates take ``scan_en`` alone, which the shift SDC
 leaves free under its port budget.

@@ -179,8 +179,12 @@ Open:
 - Sign-off's shift-mode timing of the partition times the registers behind
   its clock gates, whose `SE` `test_mode` holds at 1, but a plain OpenSTA
   or OpenROAD session with the same netlist and SDC leaves 4,642 of the
-  4,949 `SE` pins without a check. The cause was not isolated; the flat run
-  holds those `SE` pins at 0 so as not to depend on it.
+  4,949 `SE` pins without a check. The cause is OpenSTA's: with a clock
+  gate's `SE` held at 1 by case analysis, no clock reaches the registers
+  behind the gate. `tests/probes/icg_test_enable.tcl` shows it on one
+  `ICGx1` and one scan flop in `sta` (no setup or hold path to the flop's
+  `SE` with `test_mode` at 1; both found with it at 0). The flat run holds
+  the gates' `SE` at 0 so as not to depend on it.
 - The interface's APB wait, `presetn`'s `clk` term and the eight behaviours
   added to the documents were derived from the RTL and checked in
   simulations that are not committed. No committed run uses a `clk` period
