@@ -241,6 +241,39 @@ on the memories' typical-only timing (derated by 10%) are estimates.
      - 0 markers, DRC pass
      - 4,545
      - 31,929
+   * - r15
+     - htf_slice
+     - 058cfc9 (clone beside the locked limits, on a copy of r14's build: no stage ran again, layout of r14)
+     - sign-off (make signoff, with --record), SIGNOFF PASS, 28 checks pass; every project check passes
+     - +9.2
+     - 0
+     - +14.2
+     - 0
+     - 0 markers, DRC pass
+     - 4,545
+     - 31,929
+   * - r15
+     - htf_top
+     - 058cfc9 (as the partition's row: layout of r14)
+     - sign-off (make signoff, with --record), SIGNOFF PASS, 29 checks pass
+     - +35.7
+     - 0
+     - +10.4
+     - 0
+     - 0 markers, DRC pass
+     - 4,032
+     - 26,303
+   * - r16
+     - htf_slice
+     - 95127b5 (empty build folder, partition only)
+     - final and views; every stage database equal to r14's by checksum
+     - +9.2
+     - 0
+     - +14.2
+     - 0
+     - 0 markers, DRC not run
+     - 4,545
+     - 31,929
    * - x5
      - htf_top
      - ECO stage of da8ce37 (split of detoured nets), on r12's routed top
@@ -277,10 +310,10 @@ on the memories' typical-only timing (derated by 10%) are estimates.
 
 Records: ``r01_synthesis.rst``, ``r02_slice_place.rst``, ``r03_top_place.rst``,
 ``r04_slice_final.rst``, ``r05_top_route.rst``, ``r06_slice_signoff.rst``,
-``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``r12_signoff.rst`` (with x5), ``r13_signoff.rst``, ``r14_signoff.rst`` (with x14), ``x3_eco_estimate.rst`` (x3), ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
+``r07_top_final.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r10_signoff.rst``, ``r11_signoff.rst``, ``r12_signoff.rst`` (with x5), ``r13_signoff.rst``, ``r14_signoff.rst`` (with x14), ``r15_signoff.rst`` (with t15 and r16), ``x3_eco_estimate.rst`` (x3), ``eco_s5.rst`` (e1), ``x1_scan_order.rst`` (x1, an experiment on r08's clock-tree stage), ``x2_scan_order_slice.rst`` (x2).
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that changed
-it; runs r04 to r14 and x2 are built from it.
+it; runs r04 to r15 and x2 are built from it.
 
 Outlines at 52% partition utilization (r04, r05): the partition is
 113.00 x 147.42 um (16,659 um2 outline, 16,096 um2 core); the die is an L of

@@ -9,55 +9,62 @@ across slices and sends up to eight track records per event, each with one
 stub per layer attached. The top (`htf_top`) is an L of 640 x 320 um with the
 output-link block in the notch.
 
-![Top level of run r14 after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r14_top_final.png)
+![Top level of run r14 (also r15's layout) after the ECO stage's route, supply grid hidden: the eight partitions (lilac), the hub's stub-buffer memories (blue), the bus stations (red), signal routes on M4 and M5 (blue) and M6 and M7 (brown), the notch hatched](runs/r14_top_final.png)
 
 ## Targets and results
 
-Run r14 (record `runs/r14_signoff.rst`) is `make signoff` on a clean clone of
-commit af5e41e, beside the locked limits, the first with the flow timing
-`scan_en` against its shift budgets. Its partition passed every check but
-the record, which had kept r13's setup slack (renewed since, 37629fc).
-The top's sign-off of r14 passes every timing and electrical item, the
-enable's among them, and failed its slack check on a `signoff/pending` row
-that no longer had a miss under it (emptied since, a15f0ee); its other
-checks were still running when this was written. Rows that name r13 (`runs/r13_signoff.rst`) or r12
-(`runs/r12_signoff.rst`, `make signoff` of a0c6b5a with the release bars:
-the partition passed, the top failed one slew item by 0.1 ps) come from
-those runs.
+Run r15 (record `runs/r15_signoff.rst`) is `make signoff` of commit
+058cfc9 beside the locked limits, on a copy of r14's build folder. No input
+of a flow stage had changed since r14's commit af5e41e, so `make` ran no
+stage again (each stage's stamp holds its inputs' checksums) and r15's
+layout is r14's (`runs/r14_signoff.rst`: `make signoff` of af5e41e from an
+empty build, the first with the flow timing `scan_en` against its shift
+budgets); every sign-off check and every project check ran afresh on it.
+Both levels: SIGNOFF PASS (partition 28 checks, top 29), and every
+project check passes. Rows that name r12 (`runs/r12_signoff.rst`, `make signoff` of a0c6b5a
+with the release bars: the partition passed, the top failed one slew item by
+0.1 ps) come from that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +9.2 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r14 |
-| scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,319 ps (SS), hold +30.4 ps (FF) | r14 |
-| scan enable in shift mode (10 ns), top | setup and hold slack not negative | 4,827 endpoints timed from `scan_en`, the eight partitions' pins among them: setup +2,679 ps (SS, `u_slice2/scan_en`, which the enable reaches about 735 ps after the port), hold +35.2 ps (FF); r13 missed setup by 1,234 ps through a string of repeaters | r14 |
-| core clock, top | 943 ps | setup +35.7 ps (SS), hold +10.4 ps (FF), sign-off's timing in both modes at SS, TT and FF | r14 |
-| port skew at SS | within 47 ps of the mean clock arrival | partition 32.5 ps, top 44.4 ps (sign-off) | r12 |
-| slew | at most 320 ps on every pin | both levels pass | r14 |
-| flat timing across both levels | no negative slack | func setup +9.2 ps (SS), hold +10.4 ps (FF) | r14 |
-| flat timing, shift mode with `scan_en` timed | no negative slack | setup +2,538.1 ps (SS), +3,507.7 ps (FF); hold +32.0 ps (SS), +10.4 ps (FF); `scan_en` reaches the `SE` pins 145.8 to 2,355.2 ps after the port at SS (r13: up to 6,261 ps, setup -1,376 ps) | r14 |
-| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 6.7 ps (vote word hold) | r14 |
-| partition port budgets, shift mode with `scan_en` timed | every copy within the partition's budget | `scan_en` 5,289 to 5,788 ps on the top's side against 6,000 ps (least margin 212 ps); every other port fits (r13: 7,560 to 9,687 ps) | r14 |
-| event throughput (testbench workload) | at most 477 cycles per event | 477 | r12 |
-| latency, first stub to last record | at most 1431 cycles | 776 | r12 |
-| partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,929 placed, 16 SRAMs | r14 |
-| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 26,303 placed, 6 SRAMs | r14 |
-| whole design | about 281,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 281,615 placed, 134 SRAMs | r12 |
-| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r12 |
-| partition utilization | 52% | 52.5% placed, 56.3% after the tree and repair | r12 |
-| channels between partitions | at most 12 um | 7.96 um | r12 |
-| SLVT share | at most 32% | 0% | r12 |
-| static IR drop, partition | its 1% share | 0.52% (estimate: memories typical-only) | r12 |
-| static IR drop, top | its 2% share | 1.48% on the worse rail (estimate: memories typical-only) | r12 |
-| power at the workload | | partition 76.0 mW, whole block 658 mW (estimates) | r12 |
-| DRC, LVS | no error beyond a stock block's | pass at both levels | r12 |
-| coverage, lines and branches | 90% | 100% and 100% (partition), 99.6% and 99.5% (top) | r12 |
+| core clock at SS, 0.63 V, 100 C, partition | 943 ps, setup and hold slack not negative | setup +9.2 ps (SS), hold +14.2 ps (FF), sign-off's timing in both modes at SS, TT and FF | r15 |
+| scan enable in shift mode (10 ns), partition | setup and hold slack not negative | every one of 4,949 `SE` pins timed from `scan_en`: setup +2,319 ps (SS), hold +30.4 ps (FF) | r15 |
+| scan enable in shift mode (10 ns), top | setup and hold slack not negative | 4,827 endpoints timed from `scan_en`, the eight partitions' pins among them: setup +2,679 ps (SS, `u_slice2/scan_en`, which the enable reaches about 735 ps after the port), hold +35.2 ps (FF); r13 missed setup by 1,234 ps through a string of repeaters | r15 |
+| core clock, top | 943 ps | setup +35.7 ps (SS), hold +10.4 ps (FF), sign-off's timing in both modes at SS, TT and FF | r15 |
+| port skew at SS | within 47 ps of the mean clock arrival | partition 28.8 ps, top 34.7 ps (sign-off, functional mode) | r15 |
+| slew | at most 320 ps on every pin | both levels pass | r15 |
+| flat timing across both levels | no negative slack | func setup +9.2 ps (SS), hold +10.4 ps (FF) | r15 |
+| flat timing, shift mode with `scan_en` timed | no negative slack | setup +2,538.1 ps (SS), +3,507.7 ps (FF); hold +32.0 ps (SS), +10.4 ps (FF); `scan_en` reaches the `SE` pins 145.8 to 2,355.2 ps after the port at SS (r13: up to 6,261 ps, setup -1,376 ps) | r15 |
+| partition port budgets in all eight placements | hold in every copy | every port fits, least margin 6.7 ps (vote word hold) | r15 |
+| partition port budgets, shift mode with `scan_en` timed | every copy within the partition's budget | `scan_en` 5,289 to 5,788 ps on the top's side against 6,000 ps (least margin 212 ps); every other port fits (r13: 7,560 to 9,687 ps) | r15 |
+| event throughput (testbench workload) | at most 477 cycles per event | 477 | r15 |
+| latency, first stub to last record | at most 1431 cycles | 776 | r15 |
+| partition size | about 31,900 cells placed (plan corrected from 24,000), 16 SRAMs | 25,803 synthesized, 31,929 placed, 16 SRAMs | r15 |
+| top size | about 25,700 cells placed (plan corrected from 18,000), 6 SRAMs | 26,303 placed, 6 SRAMs | r15 |
+| whole design | about 281,000 cells placed (plan corrected from 210,000), 134 SRAMs | 227,590 synthesized, 281,735 placed, 134 SRAMs | r15 |
+| die area | partition at most 16,700 um2, top at most 204,800 um2 | 16,658 um2 and 204,800 um2 | r15 |
+| partition utilization | 52% | 52.5% placed, 56.4% after the tree and repair | r15 |
+| channels between partitions | at most 12 um | 7.96 um | r15 |
+| SLVT share | at most 32% | 0% | r15 |
+| static IR drop, partition | its 1% share | 0.47% on the worse rail (estimate: memories typical-only) | r15 |
+| static IR drop, top | its 2% share | 1.64% on the worse rail (estimate: memories typical-only) | r15 |
+| power at the workload | | partition 76.1 mW, whole block 658.0 mW (estimates) | r15 |
+| DRC, LVS | no error beyond a stock block's | pass at both levels | r15 |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | r15 |
 
 ## Status
 
-Release 1.0 is not made yet. No commit has passed `make signoff` from a
-clean checkout at both levels with every project check passing since r10
-(commit 8630d71, which had neither the partition's scan order nor the
-hand-off steps).
+Release 1.0 is not made yet: no run has applied the release bars since r12.
+
+Run r15 (`runs/r15_signoff.rst`): `make signoff` of 058cfc9 on a copy of
+r14's build folder, with `SIGNOFF_RECORD=--record`, passed at both levels
+(SIGNOFF PASS; the partition's sign-off 10:24 to 13:46, the top's 13:46 to
+15:30), and every project check passed with its bad cases failing. The
+record (`runs/signoff.csv`) holds r15's figures. A build of the partition
+alone from an empty folder (r16) gave r14's databases by checksum at every
+stage, its views and its GDS (but for the dates): the partition's flow
+repeats exactly at the pinned thread count. The top was not built again
+from an empty folder.
 
 Sign-off, the flat run and the hand-off SDC time `scan_en` in shift mode
 against the 10 ns shift clocks at SS, TT and FF, at both levels; functional
@@ -67,41 +74,16 @@ from the edge; the top's 1,000 ps to each partition's pin), so that repair
 builds its trees to them. Before, the flow put a setup false path on it,
 and r13's top strung it through about 40 repeaters (4.66 ns).
 
-Run r14 (`make signoff` of af5e41e from a clean clone, record
-`runs/r14_signoff.rst`) is the first built with that bound:
-
-- The partition passed 28 of its 29 checks. It failed the record on its
-  setup slack alone: +9.2 ps at SS against r13's +29.8 ps, outside the
-  record's 18.9 ps; the new bound changed its placement a little. The
-  record's slack figures were renewed from r14 (37629fc), and a run of
-  `--only slack,record` then passed. In shift mode all 4,949 `SE` pins are
-  timed from `scan_en` and pass (setup +2,319 ps at SS, hold +30.4 ps at
-  FF).
-- The top's placement met the enable's bound. In the top's sign-off the
-  enable passes setup by 2,679 ps at SS (to `u_slice2/scan_en`) and hold
-  by 35.2 ps at FF, on 4,827 endpoints; functional setup +35.7 ps at SS,
-  hold +10.4 ps at FF; the electrical check passes. The slack check
-  failed on the `signoff/pending` row of r13's miss, since nothing failed
-  under it any more; the row is gone (a15f0ee), and the slack check alone
-  then passed on r14's top. Its detailed route left 0 markers; the ECO
-  stage mended three hold misses (worst -12.2 ps on
-  `rst_n` at SS), routed the whole level again with 0 markers, and ended
-  at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps (FF) on the
-  extracted wires. By 08:15 (UTC) the top's sign-off had passed 25
-  checks (lvs, grid, corners, parasitics, equiv, power, clocks, IR, bench,
-  coverage, rtl, macros, gatesim, routing and mutants among them); DRC,
-  levels, goals and record had not reported when this was written.
-  Because the partition's whole run failed on its record, the top's levels
-  check of r14 will fail too.
-- The project's checks on r14 pass: flat timing in both modes at SS and
-  FF (shift setup +2,538.1 ps at SS, `scan_en` at the `SE` pins 145.8 to
-  2,355.2 ps after the port), the partition budgets in all eight copies
-  (`scan_en` within 212 ps of its 6,000 ps budget at worst, vote word hold
-  6.7 ps), the bus plan, scan shift at all three levels, lockstep, the
-  targets and the four-state runs, each with its bad cases. The cell
-  breakdown failed on the ECO stage's three split buffers, which it
-  classed nowhere; the script counts them as ECO repair since 3109aa0, and
-  the table was regenerated from r14 with it.
+The layout of r14 and r15 (`runs/r14_signoff.rst`): the partition has
+31,929 placed cells, its detailed route left 0 markers and its ECO stage
+found nothing to mend; the top's placement met the enable's bound, its
+detailed route left 0 markers, and its ECO stage mended three hold misses
+(worst -12.2 ps on `rst_n` at SS), routed the whole level again with 0
+markers and ended at setup +35.6 ps (SS), hold +22.4 ps (SS) and +10.4 ps
+(FF) on the extracted wires. In shift mode all 4,949 `SE` pins of the
+partition are timed from `scan_en` (setup +2,319 ps at SS, hold +30.4 ps at
+FF), and at the top the enable passes setup by 2,679 ps at SS (to
+`u_slice2/scan_en`) and hold by 35.2 ps at FF, on 4,827 endpoints.
 
 RTL freeze: the RTL is frozen at commit bec9714, the last commit that
 changed `rtl/`. Every run from r04 on is built from it. A later change to
@@ -114,8 +96,9 @@ Closed:
   the whole RTL at full size (16 columns, 134 memories); a reference model
   and a self-checking testbench of twelve runs written from the
   specification.
-- SIGNOFF PASS at both levels in r10 (8630d71, from a clean checkout, with
-  every project check passing) and in r11 (resumed on d2e05a7, flat
+- SIGNOFF PASS at both levels in r15 (058cfc9 on r14's stage databases,
+  with every project check passing), in r10 (8630d71, from a clean
+  checkout, with every project check passing) and in r11 (resumed on d2e05a7, flat
   timing short by 1.3 ps). In r12 the partition passed with the release
   bars and the top failed one slew item by 0.1 ps, with every project
   check passing.
@@ -152,21 +135,23 @@ Closed:
 
 Open:
 
-- The rest of r14's top sign-off (DRC after the ECO stage's whole-level
-  route among it), and a whole run of one commit in which both levels pass
-  with the renewed record and the empty `signoff/pending`. r14's top will
-  fail its levels check, since the partition's whole run failed its
-  record.
+- No `make signoff` has passed from an empty build folder since r10: r15
+  ran on r14's stage databases, which af5e41e's flow built from an empty
+  folder (r14). No flow input has changed since; r16 built the partition
+  again from an empty folder and matched r14's, but the top was not built
+  again. The last commit's documents, record and the probe under
+  `tests/probes` came after r15.
 - The ECO stage's marker rounds route a marked net again along the same
   guides, which did not clear r13's marker against a supply shape (M3
   spacing, `net8064` against VSS). Taking out the wires of the nets on the
   cells within 2 um of the marker as well (181 nets, tried on r13's top)
   left 975 violations after the router's first pass, and was stopped; the
   rounds stay as they were.
-- The record (`runs/signoff.csv`): the top's exceptions, timed endpoints
-  and excepted endpoints were renewed from r13's top (dba2c14), the
-  partition's slack from r14 (37629fc). No whole run has yet passed its
-  record with them.
+- The record (`runs/signoff.csv`) was written by r15's `--record`, which
+  compares nothing. An early sign-off of the top's r15 layout in a folder
+  of its own (t15 in `runs/r15_signoff.rst`) passed its record against the
+  file committed before (17 of 17 items); the partition's moved figures
+  (cell area, wire length, power) are each within 2% of that file's.
 - The partition's `scan_en` runs from its pin through a string of
   repeaters laid by `repair_design`, 1.59 ns at SS to the farthest flop in
   r14. It meets the 10 ns shift clock with 2.3 ns to spare and the flow's
@@ -236,7 +221,7 @@ kit is read where it lies, under `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `make -j4 -O ci` | the test command: sign-off's function checks with coverage and mutants on both levels, the partition flow through placement with its floorplan, scan and constraint checks, early sign-off of both levels, and the four-state reset runs |
-| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; once the top is built, the project's own checks and the hand-off views below beside the partition's sign-off; the top's sign-off when the partition's has ended, since its levels check reads the partition's verdict; about four hours on this machine with `THREADS=4 ROUTE_THREADS=8` in r12; in r14, beside CI and other runs, the top's GDS was ready after 5 h 20 min, and its sign-off runs after that; `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars against them |
+| `make signoff` | the partition from the sources to GDS; the top's build beside the partition's sign-off; once the top is built, the project's own checks and the hand-off views below beside the partition's sign-off; the top's sign-off when the partition's has ended, since its levels check reads the partition's verdict; about four hours on this machine with `THREADS=4 ROUTE_THREADS=8` in r12; in r14, beside CI and other runs, the top's GDS was ready after 5 h 20 min, and its sign-off runs after that; with every stage current (r15) the sign-offs and checks took 5 h 5 min; `SIGNOFF_RECORD=--record` writes both runs' figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars against them |
 | `make slice-gds slice-views`, `make top-gds` | one level to GDS (the top needs the partition's views) |
 | `make flat-timing`, `make partition-budgets`, `make bus-plan` | flat timing of both levels, the port budgets of every copy, the bus plan's hop table |
 | `make scan-shift`, `make lockstep` | gate-level scan shift through every chain, lockstep of the eight partitions |
