@@ -103,8 +103,8 @@ Closed:
   bars and the top failed one slew item by 0.1 ps, with every project
   check passing.
 - Hand-off: every view of both levels with a manifest (`make handoff`,
-  built in r12), read back by `make handoff-check` (passed on r10's, r11's
-  and r12's views); the integration notes (`doc/integration.rst`, figures
+  built in r12 and r15), read back by `make handoff-check` (passed on
+  r10's, r11's, r12's and r15's views); the integration notes (`doc/integration.rst`, figures
   of r09 and r10) with the pin table generated from the layout; the reset
   and test coverage table in the specification.
 - Scan shift through every chain of the partition (4 chains, 4,949 flops),
